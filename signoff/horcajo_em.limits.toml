@@ -76,3 +76,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lookup_mpps"
 min = 893
+
+# outline fixed at RTL freeze: die 175.392 x 262.440 um (core 171.072 x 258.120 um at 47%, 1.5:1)
+[[goal]]
+figure = "die_area_um2"
+max = 46030
