@@ -33,13 +33,13 @@ endef
 
 .PHONY: synth floorplan pdn scan_swap global_place scan_stitch detail_place place report picture \
         clock_tree tree_repair global_route detail_route route_eco finish gds views route final_report \
-        final_picture layout-picture signoff bench model ci check-stage check-floorplan check-floorplan-fault ci-flow equivalence versions clean
+        final_picture layout-picture signoff bench model ci check-stage check-floorplan check-pin-order check-floorplan-fault ci-flow equivalence versions clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(BUILD)/synth/$(DESIGN).v,$(SYNTHESIS))
 
 floorplan: synth
-	$(call stage,floorplan,$(STAMPS)/synth flow/settings.tcl flow/floorplan.tcl $(PIN_ORDER),$(BUILD)/floorplan.odb,$(LAYOUT) flow/floorplan.tcl)
+	$(call stage,floorplan,$(STAMPS)/synth flow/settings.tcl flow/floorplan.tcl flow/pin_order.tcl flow/horcajo_em.pins $(PIN_ORDER),$(BUILD)/floorplan.odb,$(LAYOUT) flow/floorplan.tcl)
 
 pdn: floorplan
 	$(call stage,pdn,$(STAMPS)/floorplan flow/pdn.tcl,$(BUILD)/pdn.odb,$(LAYOUT) flow/pdn.tcl)
@@ -158,7 +158,13 @@ check-floorplan-fault: scan_stitch
 	@echo "check-floorplan-fault: the planted faults were found"
 
 ci-flow: scan_stitch
-	@$(MAKE) --no-print-directory check-stage check-floorplan CHECK_STAGE=scan_stitch
+	@$(MAKE) --no-print-directory check-stage check-floorplan check-pin-order CHECK_STAGE=scan_stitch
+
+# the committed pin order file must equal what its generator gives for this outline
+check-pin-order: floorplan
+	@if diff flow/horcajo_em.pins $(BUILD)/pin_order_generated.txt > $(LOGS)/pin_order.diff; then \
+	    echo "check-pin-order: flow/horcajo_em.pins equals the generator's output"; \
+	else head -20 $(LOGS)/pin_order.diff; echo "check-pin-order: flow/horcajo_em.pins differs from the generator's output"; exit 1; fi
 
 equivalence: scan_stitch
 	@mkdir -p $(BUILD)/equivalence $(LOGS)

@@ -207,7 +207,7 @@ Utilization is (standard cells + SRAMs) / core area, as the floorplan command an
 
 Each bank is one column. Its ``hi`` SRAM sits in the south row at R0 and its ``lo`` SRAM in the north row at MX, both flush with the core edge, so both address ports face the middle band. SRAM pins face west into a 9 um channel that holds the bank's slot compares beside the read-data pins. The columns fill the east part of the core in the order 0, 5, 1, 4, 2, 3 from west to east, so that a step from way w to way w+1 crosses at most two columns. The middle band, 258.12 - 2 x 84.0 = 90 um tall, holds the row registers at the foot of each column, the address distribution, the engine, the in-flight compare and the merge, with the result register at the east edge. The west region holds the key and learn registers, the hash and the queue, and the management block sits in the north-west corner. SRAMs have a 1.08 um halo.
 
-Pins are placed by interface edge from a pin order file that the floorplan writes (``pin_order.txt`` in the build folder) and that a later revision reuses: key and learn on the west edge at the height of the middle band with clk and rst_n between them, result on the east edge, the ring, ring_node_id, mgmt_clk and mgmt_rst_n on the north edge, and the scan ports on the south edge. Signal routing uses M2 to M7.
+Pins are placed by interface edge from the committed pin order file ``flow/horcajo_em.pins``, which chip integration and the ECO revision use as well. Its generator (``flow/pin_order.tcl``) runs in every floorplan, and CI fails when its output differs from the committed file. The order is: key and learn on the west edge at the height of the middle band with clk and rst_n between them, result on the east edge, the ring, ring_node_id, mgmt_clk and mgmt_rst_n on the north edge, and the scan ports on the south edge. Signal routing uses M2 to M7.
 
 Power grid
 ----------

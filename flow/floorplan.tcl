@@ -94,61 +94,18 @@ cut_rows -endcap_master $tap_master -halo_width_x $sram_halo -halo_width_y $sram
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # pins
-# The flow writes the pin order file, one pin a line with its edge and its place along that edge, and places the
-# pins from it. A later change passes the same file in PIN_ORDER, so that every pin stays where it was.
+# The committed pin order file places every pin, one a line with its edge and its place along that edge. The
+# floorplan also writes what the generator gives for this outline, which CI compares with the committed file.
+source flow/pin_order.tcl
+write_pin_order $build/pin_order_generated.txt
+set pin_file $pin_order_file
 if {[info exists ::env(PIN_ORDER)] && $::env(PIN_ORDER) ne ""} {
     set pin_file $::env(PIN_ORDER)
-} else {
-    set pin_file $build/pin_order.txt
-    file delete $pin_file
-}
-proc bus {name high} {
-    set bits {}
-    for {set bit 0} {$bit <= $high} {incr bit} { lappend bits "$name\[$bit\]" }
-    return $bits
-}
-proc spread {edge pins low high} {
-    set count [llength $pins]
-    set step [expr {($high - $low) / $count}]
-    set lines {}
-    set index 0
-    foreach pin $pins {
-        lappend lines [format "%s %s %.3f" $pin $edge [expr {$low + ($index + 0.5) * $step}]]
-        incr index
-    }
-    return $lines
-}
-if {![file exists $pin_file]} {
-    set learn [concat learn_valid learn_op [bus learn_key 59] [bus learn_ptr 10] learn_ready]
-    set key [concat key_valid [bus key_data 59]]
-    set west [concat $learn clk rst_n $key]
-    set result [concat result_valid result_hit [bus result_ptr 10]]
-    set ring_in [concat ring_in_valid ring_in_write [bus ring_in_node 4] [bus ring_in_addr 7] [bus ring_in_data 31] ring_in_ack]
-    set ring_out [concat ring_out_valid ring_out_write [bus ring_out_node 4] [bus ring_out_addr 7] [bus ring_out_data 31] ring_out_ack]
-    set north [concat $ring_in mgmt_clk mgmt_rst_n [bus ring_node_id 4] $ring_out]
-    set lines {}
-    lappend lines {*}[spread west $west $band_bottom $band_top]
-    lappend lines {*}[spread east $result $band_bottom $band_top]
-    lappend lines {*}[spread north $north $core_left [expr {$core_left + $core_width / 2}]]
-
-    # Scan pins sit at the south end of their chain's strip. Chain 7's pins take the west end, below the
-    # management corner.
-    set strip [expr {$core_width / ($scan_chains - 1)}]
-    set south [spread south [list "scan_in\[$mgmt_chain\]" "scan_out\[$mgmt_chain\]" scan_en scan_mode] \
-        $core_left [expr {$core_left + 4.0}]]
-    for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
-        set middle [expr {$core_left + ($chain + 0.5) * $strip}]
-        lappend south {*}[spread south [list "scan_in\[$chain\]" "scan_out\[$chain\]"] [expr {$middle - 1.0}] [expr {$middle + 1.0}]]
-    }
-    lappend lines {*}$south
-    set channel [open $pin_file w]
-    puts $channel [join $lines \n]
-    close $channel
 }
 set channel [open $pin_file]
 set placed 0
 foreach line [split [read $channel] \n] {
-    if {[string trim $line] eq ""} continue
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
     lassign $line pin edge offset
     set layer $pin_layer($edge)
     switch $edge {
