@@ -17,4 +17,10 @@ SIMULATOR = poppy
 # fills in its top and its file list
 FOUR_STATE_SIM = poppy sim --threads $(THREADS) --seed 1 -nospecify --top {top} -f {files}
 
+# power of the netlist over the workload's windows: laypnr, on an OpenROAD-Tcl script
+POWER_ANALYSIS = laypnr -exit -no_init -threads $(THREADS)
+
+# timing views against the routed block: laypnr, on an OpenROAD-Tcl script, one session a corner and side
+VIEW_ARCS = BUILD_DIR=$(BUILD) laypnr -exit -no_init -threads $(THREADS)
+
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
