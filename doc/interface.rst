@@ -160,6 +160,11 @@ Requests are applied one at a time, in the order in which they entered the queue
 
 An insert puts the key into the first free slot of its buckets, in way order and then in slot order. If all 4 x WAYS slots are full, the key is written into way 0 and the resident that it displaces is moved to its bucket in the next way, which may displace another, and so on. A chain moves at most 16 residents. When the bucket that would take the sixteenth displaced resident is full, that resident is dropped: it is no longer in the table, the drop counter advances, and its place and pointer are kept as the last dropped entry. The key being learned can itself be dropped when a chain displaces it again.
 
+Which resident a step displaces depends on the revision.
+
+- Base revision: the displaced slot is not specified. A step may displace any of the four residents of a full bucket, and a testbench must accept every choice.
+- Eco revision: the displaced slot is exactly as follows. Each way w has a two-bit pointer P[w]. The steps of a chain run in ways 0, 1, 2 and on, modulo WAYS, the first writing the new key into way 0. A step into a full bucket of way w displaces slot P[w], except when the step before it in the same chain wrote into slot P[w] of way w-1, and then it displaces slot P[w] + 1 modulo 4. The entry being placed is written into the displaced slot, and P[w] becomes that slot + 1 modulo 4. The first step of a chain has no step before it, so it displaces slot P[0]. A step into a bucket with a free slot, a drop, a flush, a read, and a learn, refresh or delete without a chain leave every pointer as it is, and software requests follow the same rule as port requests. Only a core reset returns the pointers to 0.
+
 Requests that meet on one key are settled by queue order. A learn of a key that is already resident, or that is queued behind another learn of it, refreshes the pointer, and the last learn wins. A learn and a delete of the same key take effect in the order in which they were queued. A software request and a port request enter the queue in separate cycles, and their order is the order of entry, which software cannot choose.
 
 Management ring

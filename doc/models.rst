@@ -63,7 +63,7 @@ The following are left out or reduced.
 - Stage K is a plain delay of the key port and is folded into H.
 - Stages R, M and O carry only values registered at A, so each lookup is compared at its A edge. With the in-flight compare moved to M, the model keeps the lookup in R and compares at M.
 - The queue holds one request, so two are outstanding with the one in progress. With two waiting requests the run explored 22.9 million states in 307 s and had not finished its liveness proof after 15 minutes.
-- Victim choice may take any slot at each eviction, which covers every phase of the free-running counter and the ECO's choice.
+- Victim choice may take any slot at each eviction, which covers every phase of the free-running counter and the eco revision's choice (see below).
 - A slot holds the key itself in place of the quotient, and the transform T_w is the bucket map. The two SRAMs of a bank are one word per bucket, so a write rewrites both slots.
 - An invalid slot reads as all zeros. The RTL clears only the valid bit on a delete.
 - The lookup enable, a core reset in mid-traffic, counters, snapshots, the learn port's timing and a read of a way number of WAYS or more.
@@ -100,6 +100,11 @@ The plan's rules hold at this size. Three of them were each switched off to see 
    * - The in-flight hit is registered at A (``FLIGHT_COMPARE_AT_A``)
      - Key 0 is read in way 0 at its A edge. At the next free edge a relocation step evicts key 0 into the entry in flight. At M the live entry in flight also matches key 0, and two sources hit.
      - Look up every key of a chain in every cycle around each relocation step, including the step that ends the chain, and check hit and pointer.
+
+Eco revision
+~~~~~~~~~~~~
+
+The model's victim choice is free. Each firing of ``clk edge`` takes the victim slot as a parameter of its ruleset, so any used slot of a full bucket may be evicted at each step. The eco revision's pointers only pick one of these slots, and nothing else reads them, so every run of the eco revision's engine is one of the model's runs and the safety checks hold for it as they stand. The liveness check holds too, because a chain ends after at most the move limit whatever slots it evicts. The model was therefore neither extended nor run again for the eco revision.
 
 Message model
 -------------
@@ -291,7 +296,17 @@ Reference model
    * - ``snapshot()``
      - Counters, queue level, drop_seen and the last dropped entry
 
-``Ways`` gives M_w, M_w^-1 and T_w = M_(w+1) x M_w^-1, with T_(WAYS-1) mapping back to way 0. ``keys_sharing_buckets()`` solves for keys with a given bucket in every way. Victim choice is a callable that gets the way, the bucket and the slot that the previous step of the chain filled, and returns a slot. The default stands for the free-running counter and returns 0, 1, 2, 3 in turn at each eviction.
+``Ways`` gives M_w, M_w^-1 and T_w = M_(w+1) x M_w^-1, with T_(WAYS-1) mapping back to way 0. ``keys_sharing_buckets()`` solves for keys with a given bucket in every way. Victim choice is a callable that gets the way, the bucket and the slot that the previous step of the chain filled (None at the first step), and returns a slot. ``Pool(ways, rule=...)`` picks it by revision, and a ``victim`` argument replaces it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Victim choice
+   * - ``base`` (default)
+     - ``CounterVictim`` stands for the free-running counter and returns 0, 1, 2, 3 in turn at each eviction. The base revision leaves the choice free, so this is one of the allowed choices and not the hardware's sequence, whose counter advances in every clk cycle.
+   * - ``eco``
+     - ``PointerVictim`` holds one pointer per way and follows the rule of the eco revision in the specification. Its pointers return to 0 on ``core_reset()`` and are kept by ``flush()`` and ``read()``.
 
 The following had to be decided where the documents leave a choice.
 
@@ -302,4 +317,29 @@ The following had to be decided where the documents leave a choice.
 
 The tests in ``model/test_reference.py`` cover a hit and a miss, refresh in place, delete and delete miss, insertion in way order then slot order, key rebuild from a read slot, a cluster of 21 keys sharing a bucket in every way whose 21st learn moves 16 residents and drops one, lookups of every key between the steps of that chain, a chain that ends in a free slot after one move, flush, queue order for learns and deletes of one key, the 16-entry queue, counter wrap, core reset, the slot format, and the drop at four and six ways. All 18 pass. They were seen to fail on a copy of the model with the drop moved to 15 moves and on a copy that filled slots in slot order before way order.
 
+Seven more tests cover the eco revision's rule: the skip and its wrap from slot 3 to slot 0, the slots of every step of the 16-move chain of the 21-key cluster (0, 1, 0, 1, 0, 1, 2, 1, 2, 1, 2, 3, 2, 3, 2, 3 in ways 0 to 4 in turn) and the pointers after its drop, two chains of two moves in which the first skips in way 1 and the second starts at the pointer of way 0 although the last step filled that index, a chain that ends in a free slot after one move, pointers kept by a flush and a read and cleared by a core reset, and an unknown rule. All 25 tests pass (``pytest model``). The new tests were seen to fail on three copies of the model: one without the skip (five tests fail), one whose core reset keeps the pointers (one fails) and one that carries the slot filled last into the next chain (one fails).
+
 The reference model has no notion of cycles. It does not model the learn port's ready timing, the gaps that lookups leave for the engine, the sweep's 256 cycles or the management ring.
+
+Fill at the first drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+``model/fill_figure.py`` fills an empty pool of six ways with learns of distinct random keys until the first drop, for each rule, and gives fill_at_first_drop, the percent of the 6,144 slots in use once that chain has ended. Each seed gives both rules the same keys. The figures below come from ``cd model && python3 fill_figure.py --seeds 200 --jobs 4`` (seeds 0 to 199), which took 7.5 minutes on four processes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Mean
+     - Min
+     - Max
+   * - ``base``
+     - 92.25%
+     - 86.93%
+     - 95.31%
+   * - ``eco``
+     - 92.13%
+     - 86.07%
+     - 95.33%
+
+The two rules fill the table alike in the model. Note that the model's base rule advances its counter once per eviction, so two consecutive steps of a chain never take the same slot index, which is what the eco revision's skip ensures. The hardware's base counter advances in every clk cycle instead, so its choice at a step depends on the grants, and these figures do not describe it.

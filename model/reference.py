@@ -102,6 +102,29 @@ class CounterVictim:
         self.value += 1
         return slot
 
+    def reset(self):
+        self.value = 0
+
+
+class PointerVictim:
+    """ECO victim choice: the pointer of the way, or the slot after it when the previous step filled that index."""
+
+    def __init__(self, ways):
+        self.pointers = [0] * ways
+
+    def __call__(self, way, bucket, previous_slot):
+        slot = self.pointers[way]
+        if slot == previous_slot:
+            slot = (slot + 1) % SLOTS
+        self.pointers[way] = (slot + 1) % SLOTS
+        return slot
+
+    def reset(self):
+        self.pointers = [0] * len(self.pointers)
+
+
+RULES = {"base": lambda ways: CounterVictim(), "eco": PointerVictim}
+
 
 @dataclasses.dataclass(frozen=True)
 class Request:
@@ -128,11 +151,16 @@ class Chain:
 
 
 class Pool:
-    """One pool. Requests are queued with offer() and applied by start() and step(), or by run()."""
+    """One pool. Requests are queued with offer() and applied by start() and step(), or by run().
 
-    def __init__(self, ways=5, victim=None):
+    rule picks the revision's victim choice ("base" or "eco"), and victim, a callable, replaces it.
+    """
+
+    def __init__(self, ways=5, victim=None, rule="base"):
+        if rule not in RULES:
+            raise ValueError(f"rule must be one of {', '.join(RULES)}")
         self.ways = Ways(ways)
-        self.victim = victim if victim is not None else CounterVictim()
+        self.victim = victim if victim is not None else RULES[rule](ways)
         self.table = [[[0] * SLOTS for _ in range(BUCKETS)] for _ in range(ways)]
         self.queue = collections.deque()
         self.counters = dict.fromkeys(COUNTERS, 0)
@@ -292,6 +320,8 @@ class Pool:
         self.queue.clear()
         self.flight = None
         self.chain = None
+        if hasattr(self.victim, "reset"):
+            self.victim.reset()
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.last_drop = None
         self.drop_seen = False

@@ -222,3 +222,111 @@ def test_other_way_counts(count):
         pool.learn(key, index)
     assert pool.counters["moves"] == 16
     assert pool.counters["drops"] == 1
+
+
+def test_rule_must_be_known():
+    with pytest.raises(ValueError):
+        Pool(WAYS, rule="counter")
+
+
+def test_eco_victim_takes_pointer_and_skips_filled_index():
+    victim = reference.PointerVictim(WAYS)
+    assert victim(0, 0x10, None) == 0
+    assert victim.pointers == [1, 0, 0, 0, 0]
+    # way 1 would take slot 0, which the previous step filled in way 0
+    assert victim(1, 0x20, 0) == 1
+    assert victim.pointers == [1, 2, 0, 0, 0]
+    assert victim(2, 0x30, 1) == 0
+    assert victim.pointers == [1, 2, 1, 0, 0]
+
+
+def test_eco_victim_skip_wraps():
+    victim = reference.PointerVictim(WAYS)
+    victim.pointers = [3, 3, 0, 0, 0]
+    assert victim(1, 0, 3) == 0
+    assert victim.pointers == [3, 1, 0, 0, 0]
+    # with no previous step, the pointer is taken even when it equals the last slot filled
+    assert victim(0, 0, None) == 3
+    assert victim.pointers == [0, 1, 0, 0, 0]
+
+
+def test_eco_chain_of_sixteen_moves(ways, cluster):
+    rule = reference.PointerVictim(WAYS)
+    chosen = []
+
+    def recording(way, bucket, previous_slot):
+        slot = rule(way, bucket, previous_slot)
+        chosen.append((way, slot))
+        return slot
+
+    pool = Pool(WAYS, victim=recording)
+    for index, key in enumerate(cluster):
+        pool.learn(key, index)
+
+    # ways 0 to 4 in turn, one pointer each, skipping the index filled one step before
+    slots = [0, 1, 0, 1, 0, 1, 2, 1, 2, 1, 2, 3, 2, 3, 2, 3]
+    assert chosen == [(step % WAYS, slot) for step, slot in enumerate(slots)]
+    assert all(this != previous for previous, this in zip(slots, slots[1:]))
+    # the drop in way 1 evicts nothing
+    assert pool.counters["drops"] == 1
+    assert rule.pointers == [0, 0, 3, 0, 3]
+
+
+def two_move_setup(ways):
+    # way 0 bucket 0x21 holds keys that go to full bucket 0x42 of way 1, whose residents go to empty 0x63 of way 2
+    first = keys_sharing_buckets(ways, [0x21, 0x42, 0x84, 0x84, 0x84], 4)
+    second = keys_sharing_buckets(ways, [0x21, 0x42, 0x63, 0x63, 0x63], 4)
+    crowd = keys_sharing_buckets(ways, [0x21, 0x42, 0x95, 0x95, 0x95], 14)
+    return first, second, crowd
+
+
+def test_eco_chains_skip_and_restart(ways):
+    first, second, crowd = two_move_setup(ways)
+    pool = Pool(WAYS, rule="eco")
+    for index, key in enumerate(first + second + crowd[:12]):
+        assert pool.learn(key, index) == "learn"
+    assert pool.find(second[0]) == (1, 0x42, 0)
+    assert pool.find(crowd[11]) == (4, 0x95, 3)
+
+    # way 0 takes slot 0, way 1 skips slot 0 for slot 1
+    assert pool.learn(crowd[12], 100) == "placed"
+    assert pool.find(crowd[12]) == (0, 0x21, 0)
+    assert pool.find(first[0]) == (1, 0x42, 1)
+    assert pool.find(second[1]) == (2, 0x63, 0)
+    assert pool.victim.pointers == [1, 2, 0, 0, 0]
+
+    # a new chain has no previous step, so way 0 takes its pointer, slot 1, though the last step filled slot 1
+    assert pool.learn(crowd[13], 101) == "placed"
+    assert pool.find(crowd[13]) == (0, 0x21, 1)
+    assert pool.find(first[1]) == (1, 0x42, 2)
+    assert pool.find(second[2]) == (2, 0x63, 1)
+    assert pool.victim.pointers == [2, 3, 0, 0, 0]
+    assert pool.counters["moves"] == 4
+
+    for index, key in enumerate(first + second + crowd[:12]):
+        assert pool.lookup(key) == (True, index)
+
+
+def test_eco_pointers_kept_by_flush_and_read_cleared_by_core_reset(ways):
+    first, second, crowd = two_move_setup(ways)
+    pool = Pool(WAYS, rule="eco")
+    for index, key in enumerate(first + second + crowd[:13]):
+        pool.learn(key, index)
+    assert pool.victim.pointers == [1, 2, 0, 0, 0]
+    pool.read(0, 0x21, 0)
+    pool.flush()
+    assert pool.victim.pointers == [1, 2, 0, 0, 0]
+    pool.core_reset()
+    assert pool.victim.pointers == [0] * WAYS
+
+
+def test_eco_chain_end_moves_only_evicting_ways(ways):
+    pool = Pool(WAYS, rule="eco")
+    leavers = keys_sharing_buckets(ways, [0x11] + [0x33] * (WAYS - 1), 4)
+    crowd = keys_sharing_buckets(ways, [0x11] * WAYS, 4 * (WAYS - 1) + 1)
+    newcomer = crowd.pop()
+    for index, key in enumerate(leavers + crowd):
+        pool.learn(key, index)
+    assert pool.learn(newcomer, 500) == "placed"
+    assert pool.find(leavers[0]) == (1, 0x33, 0)
+    assert pool.victim.pointers == [1, 0, 0, 0, 0]
