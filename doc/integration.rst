@@ -28,6 +28,36 @@ Views
 
 The timing views leave out the block's internal exceptions that name a ``-through`` or ``-to`` point, as the model writer warns, so they can be pessimistic on the crossings. Each view is written from a constraint file without the port driver, so the clock port's driver is not counted into every arc.
 
+Layout abstract of the SRAMs
+----------------------------
+
+The kit has no layout of the SRAM, so the merged GDS holds an abstract of it in each of the twelve places: the pins and supply rails of the SRAM's LEF, with the M4 supply rails trimmed to start 40 nm past the signal pins, where the LEF draws them 24 nm away. Chip integration replaces the cell ``fakeram_256x128`` with the memory's own layout. The block's DRC and LVS were run on the GDS with this abstract, so they rest on it and must be repeated on the chip with the real memory.
+
+Timing views against the block
+------------------------------
+
+``make view-arcs`` compares each corner's timing view with the routed block. For each corner one session times the routed database with its SPEF, the functional constraints and the corner's Liberty, and a second session times the view alone in an empty top under the same constraints. The arcs compared are the setup and hold of every input and the late and early clock to output delay of every output. An input arc runs from the port to the register's check and is taken against the capture clock's edge, so it does not depend on how the input delay is referenced. A difference over 5 ps is listed with its reason. The check fails when an arc is found on one side only, or when the view is more than 5 ps optimistic for a reason other than an exception of the constraints.
+
+In the run on the routed build of commit ``<commit>``, each corner gave 516 arcs on both sides, and 22 port arcs had no timing path in functional mode on either side (scan_en, scan_mode, scan_out, and the hold of both resets, which is a false path). All arcs agreed within 2.6 ps, except the setup arcs of the two resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow, block / view (ps)
+     - Typical, block / view (ps)
+     - Fast, block / view (ps)
+   * - rst_n setup
+     - 130.1 / -27.4
+     - 88.0 / -31.6
+     - 65.6 / -32.8
+   * - mgmt_rst_n setup
+     - 209.7 / 72.9
+     - 139.5 / 33.7
+     - 102.0 / 13.4
+
+The block bounds each reset to one period of its clock with the clock's latency ignored (``set_max_delay -ignore_clock_latency``), and it also times the reset to the scan bypass gate of the synchronizer, which has no clock. The view carries neither exception. It gives a setup arc against the clock pin, which counts the clock's latency to the synchronizer, so it allows the reset to arrive 88 to 158 ps later than the block's own bound. The chip must constrain the release of both resets at its own level.
+
 Clocks and resets
 -----------------
 

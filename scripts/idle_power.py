@@ -1,13 +1,14 @@
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 from collections import Counter
 
 from activity import write_windows
-from check_support import (ROOT, SRAM_MODEL, CheckError, cell_models, figures, instances, main, need, rtl_files,
-                           simulate, work_folder)
+from check_support import (ROOT, SRAM_MODEL, CheckError, cell_models, environment, figures, instances, main, need,
+                           rtl_files, simulate, work_folder)
 
 LIMIT = 15.0
 HARNESS = ROOT / "scripts/power_activity_tb.sv"
@@ -43,7 +44,7 @@ def undriven_loads(netlist, drivers):
 
 def power(netlist, spef, activity, log):
     settings = dict(os.environ, POWER_NETLIST=str(netlist), POWER_SPEF=str(spef), POWER_ACTIVITY=str(activity))
-    command = ["openroad", "-exit", "-no_init", "-threads", os.environ.get("THREADS", "4"), "scripts/idle_power.tcl"]
+    command = [*shlex.split(environment("POWER_ANALYSIS")), "scripts/idle_power.tcl"]
     try:
         result = subprocess.run(command, cwd=ROOT, env=settings, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True, timeout=1200)
