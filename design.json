@@ -68,8 +68,8 @@
       "+test=mgmt_reset",
       "+test=enables",
       "+test=windows",
-      "+test=queue_full",
-      "+test=gate",
+      "+test=gate +then=queue_full",
+      "+test=high_fill",
       "+test=snapshot_reset",
       "+test=registers"
     ]

@@ -2403,19 +2403,123 @@ module horcajo_em_tb;
     expect_register(COUNTERS + 8'(HITS), counts[HITS]);
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test));
-    begin
-      longint seed;
-      if ($value$plusargs("seed=%d", seed))
-        random_state ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
+  // Counters of one snapshot, without the drop registers. STATUS is read after the snapshot has completed, so its
+  // engine_busy is the live value from a time after the capture.
+  task automatic quick_snapshot(output logic [31:0] learns, output logic [31:0] drops, output logic [31:0] status_now);
+    logic [2:0] status;
+    ring_write(SNAPSHOT, 32'd1);
+    wait_request(SNAPSHOT, 200, status);
+    if (status != DONE)
+      fail($sformatf("SNAPSHOT ended with status %b", status));
+    ring_read(COUNTERS + 8'(LEARNS), learns);
+    ring_read(COUNTERS + 8'(DROPS), drops);
+    ring_read(STATUS, status_now);
+  endtask
+
+  // wait until every learn taken has been decided and the engine is idle
+  task automatic wait_learns_applied(input longint target);
+    logic [31:0] learns;
+    logic [31:0] drops;
+    logic [31:0] status_now;
+    int polls;
+    polls = 0;
+    do begin
+      quick_snapshot(learns, drops, status_now);
+      polls++;
+    end while (!(learns == target[31:0] && status_now[12:8] == 5'd0 && !status_now[1]) && polls < 400);
+    if (polls >= 400)
+      fail($sformatf("LEARNS reads %0d of %0d with queue level %0d after %0d snapshots", learns, target,
+                     status_now[12:8], polls));
+    retire_all();
+  endtask
+
+  task automatic run_high_fill();
+    logic [59:0] learned [$];
+    logic [59:0] batch [$];
+    logic [59:0] never [$];
+    bit used [logic [59:0]];
+    logic [59:0] key;
+    logic [2:0] status;
+    int slots;
+    int size;
+    int batches;
+    longint target;
+    bit dropped;
+
+    section("fill_to_first_drop");
+    limit_ns = 3_000_000;
+    noise = 1'b1;
+    ring_noise = 0;
+    slots = 4 * ways * 256;
+    for (int i = 0; i < 64; i++) begin
+      never.push_back(random_key());
+      used[never[i]] = 1'b1;
     end
-    foreach (expect_ring[i])
-      expect_ring[i] = '0;
-    foreach (expect_count[i])
-      expect_count[i] = 0;
-    bring_up();
-    case (test)
+    watch.delete();
+    watch_share = 60;
+    key_rate = 90;
+    drop_watch = 1'b1;
+    target = 0;
+    batches = 0;
+    dropped = 1'b0;
+
+    // Batches shrink as the table fills, down to one learn each, so the figure is taken from the learn that dropped.
+    while (!dropped && learned.size() < slots) begin
+      size = (slots - table_ref.size()) / 256;
+      if (size < 1)
+        size = 1;
+      batch.delete();
+      while (batch.size() < size) begin
+        key = random_key();
+        if (!used.exists(key)) begin
+          used[key] = 1'b1;
+          batch.push_back(key);
+        end
+      end
+      foreach (batch[i]) begin
+        candidate[batch[i]] = 1'b1;
+        learn(batch[i], random_pointer());
+        watch.push_back(batch[i]);
+      end
+      target += size;
+      wait_taken();
+      wait_learns_applied(target);
+      foreach (batch[i])
+        learned.push_back(batch[i]);
+      batches++;
+      take_snapshot(status);
+      if (status != DONE)
+        fail($sformatf("SNAPSHOT ended with status %b", status));
+      if (counts[DROPS] != 32'd0) begin
+        dropped = 1'b1;
+        expect_count[DROPS] += counts[DROPS];
+        if (counts[DROPS] != 32'd1)
+          fail($sformatf("%0d drops in a batch of %0d learns", counts[DROPS], size));
+        resolve_drop();
+        $display("first drop after %0d learns in %0d batches, the last of %0d", learned.size(), batches, size);
+        $display("FIGURE fill_at_first_drop %0.2f", 100.0 * real'(table_ref.size()) / real'(slots));
+      end else if (drop_seen) begin
+        fail($sformatf("key %h missed with no drop counted", drop_key));
+        drop_seen = 1'b0;
+      end
+    end
+    if (!dropped)
+      fail($sformatf("no drop after %0d learns", learned.size()));
+
+    // every key learned hits but the dropped one, and no other key hits
+    section("lookups_after_first_drop");
+    key_rate = 0;
+    drop_watch = 1'b0;
+    candidate.delete();
+    look_up(learned);
+    look_up(never);
+    if (table_ref.size() != learned.size() - 1)
+      fail($sformatf("bench: %0d keys resident after %0d learns and one drop", table_ref.size(), learned.size()));
+    check_counters(ALL_COUNTERS & ~(8'd1 << MOVES));
+  endtask
+
+  task automatic perform(input string name);
+    case (name)
       "workload": run_workload();
       "update": run_update();
       "chains": run_chains();
@@ -2428,8 +2532,31 @@ module horcajo_em_tb;
       "gate": run_gate();
       "snapshot_reset": run_snapshot_reset();
       "registers": run_registers();
-      default: fail($sformatf("no run named %s", test));
+      "high_fill": run_high_fill();
+      default: fail($sformatf("no run named %s", name));
     endcase
+  endtask
+
+  string then_test = "";
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    begin
+      longint seed;
+      if ($value$plusargs("seed=%d", seed))
+        random_state ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
+    end
+    foreach (expect_ring[i])
+      expect_ring[i] = '0;
+    foreach (expect_count[i])
+      expect_count[i] = 0;
+    bring_up();
+    perform(test);
+    if ($value$plusargs("then=%s", then_test)) begin
+      quiesce();
+      test = {test, ", then ", then_test};
+      perform(then_test);
+    end
     cycles(20);
     finish_run();
   end
