@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. A second review of the plan later added the cases S1 to S5. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), with the section of the run in parentheses where one section holds the case. Murphi models are run by ``make model``, which also switches off each rule that a model needs and expects a counterexample. Where no bench run shows a case, the last column says so and names what the case rests on instead: a model, a sign-off check, one of the project's own checks, a run record or the structure of the design.
+The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. A second review of the plan later added the cases S1 to S5, and the review of the eco revision the cases E1 to E7. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), with the section of the run in parentheses where one section holds the case. Murphi models are run by ``make model``, which also switches off each rule that a model needs and expects a counterexample. Where no bench run shows a case, the last column says so and names what the case rests on instead: a model, a sign-off check, one of the project's own checks, a run record or the structure of the design.
 
 First review
 ------------
@@ -100,3 +100,55 @@ Second review
      - test=enables (learn_enable_off)
 
 The message model also found that a clear left high from an earlier core reset could drop a later reset's flag at once, and, once that was fixed by taking only a rising clear, that the rule deadlocked while the management side held the clear for as long as it saw the flag. The clear is now a pulse (doc/models.rst).
+
+Review of the eco revision
+--------------------------
+
+The functional ECO's victim choice (a two-bit pointer per way) changes the architecture, so it was reviewed in the same way, against the requirements, the specification, the interface document, the RTL and the ECO's RTL patch. Bench runs of the eco revision are those of its own bench. Its victim test runs after the chains test in one simulation (``+test=chains +then=victim``) and is named test=victim below. Model tests are those of the reference model, run by ``pytest model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A chain step finds two free slots in its bucket. Neither document said which one it writes, so the eco rule predicted the slot index of each later eviction but not the resident that it moves.
+     - medium
+     - Both documents name the slot: the lowest-numbered free slot, as the RTL writes in both revisions.
+     - Model test test_chain_end_takes_lowest_free_slot, with both rules, in which the chain ends in a bucket whose slots 1 and 3 are free. Bench case to be added (a chain that ends in a bucket with two free slots).
+   * - E2
+     - After a drop, "its place and pointer are kept" could name the way that displaced the entry (w) or the way whose full bucket refused it (w+1).
+     - low
+     - The interface document names the way and bucket from which the sixteenth move displaced the entry, with its quotient in that way, which is what the drop registers take from the entry in flight. The specification says the same of the step.
+     - Model tests test_chain_of_sixteen_moves_ends_in_drop and test_eco_chain_of_sixteen_moves_at_six_ways (way 3, and the entry that was in slot 3 before the sixteenth move). test=chains (chain_with_drop) rebuilds the dropped key from DROP_PLACE and DROP_SLOT with the inverse of the named way, and test=victim (pointers_of_every_way) compares the dropped entry with the one that the pointers give.
+   * - E3
+     - The specification wrote P[w-1] without "modulo WAYS", and the models document's 16-move chain is at five ways, where no skip falls at the wrap. At six ways, from every pointer at 0 and every bucket full, step 7 is in way 0 and skips because P[5] = 2 = P[0] + 1.
+     - low
+     - Both documents write the way before as (w - 1) modulo WAYS, and the specification gives the six-way chain as an example. The reference model already gave that chain, so the rule was not changed.
+     - Model test test_eco_chain_of_sixteen_moves_at_six_ways checks the slots 0, 1, 0, 1, 0, 1, 2, 3, 1, 2, 1, 2, 3, 0, 2, 3, the skips at steps 2, 4, 6, 7 and 8, the pointers 0, 1, 3, 0, 2, 3 and the drop at step 17. test=victim (pointers_of_every_way) passes from way 5 to way 0 twice in each of its three 16-move chains and reads every slot back, but does not count skips at the wrap.
+   * - E4
+     - "A step into a full bucket of way w displaces slot P[w]" includes, read literally, the step that drops after 16 moves, which displaces nothing.
+     - low
+     - Both documents limit the rule to the first 16 steps of a chain and say that the drop changes no pointer.
+     - Model test test_eco_chain_of_sixteen_moves_at_six_ways (P[4] is 2 after the drop in way 4). test=victim (pointers_of_every_way), whose next chain starts from the pointer that the drop left.
+   * - E5
+     - Neither document said which scan chain the twelve pointer flip-flops join, nor that every flip-flop inverts, so the inversion of a chain follows its length.
+     - low
+     - The specification says that the ECO script links the pointers, in order of x, into one chain of clk ahead of that chain's nearest flip-flop, that the counter's two flip-flops leave their chains, and that the scan shift check reads the eco revision's chain lengths. The interface document gives the inversion by length. The chain and its lengths are figures of the ECO run.
+     - Own check scan_shift of the eco revision, in its ``make signoff``, not yet run on the eco revision.
+   * - E6
+     - No derivation of the ECO's cell count against the limit of 300 cells added or moved.
+     - low
+     - The specification estimates 92 cells added and about 4 removed, and gives a trial of the ECO script on an earlier base layout (127 added, 14 registers rewired, 28 removed, none moved). The figures of the ECO run are in its run record.
+     - Sign-off goal cells_changed (cells added plus cells moved, at most 300) of the eco revision's sign-off configuration, not yet run on the released base.
+   * - E7
+     - Read literally, "skips the slot that the previous step filled" names a slot of the bank before, which a step can never choose, so the rule is empty. The specification took the slot-index reading without saying that it chose one.
+     - low
+     - The specification says that it reads the slot as a slot index and why: it is the reading under which the skip changes a choice, the slot that the chain filled in the same way on its previous pass is not chosen at the next pass anyway, and its state is held in the pointers.
+     - No test decides a reading. The documents, the model tests above and the victim test all apply the slot-index reading.
+
+The review found no fault in the claim that the skip needs no register of the slot filled (worked by hand, and compared with a model that keeps that slot in a register over 20,000 random sequences at each of four, five and six ways), in the timing of the select, or in requests that arrive during a chain. The model test test_eco_skip_needs_no_register makes the same comparison in the project, between the reference model's rule and the pointer-only form of the RTL, over random fills to 20 drops at four, five and six ways.

@@ -158,12 +158,12 @@ Requests are applied one at a time, in the order in which they entered the queue
      - The key is removed (a delete)
      - Nothing changes (a delete miss)
 
-An insert puts the key into the first free slot of its buckets, in way order and then in slot order. If all 4 x WAYS slots are full, the key is written into way 0 and the resident that it displaces is moved to its bucket in the next way, which may displace another, and so on. A chain moves at most 16 residents. When the bucket that would take the sixteenth displaced resident is full, that resident is dropped: it is no longer in the table, the drop counter advances, and its place and pointer are kept as the last dropped entry. The key being learned can itself be dropped when a chain displaces it again.
+An insert puts the key into the first free slot of its buckets, in way order and then in slot order. If all 4 x WAYS slots are full, the key is written into way 0 and the resident that it displaces is moved to its bucket in the next way, which may displace another, and so on. When the bucket that a displaced resident moves to has free slots, the resident is written into the lowest-numbered of them and the chain ends. A chain moves at most 16 residents. When the bucket that would take the sixteenth displaced resident is full, that resident is dropped: it is no longer in the table and the drop counter advances. It is kept as the last dropped entry by the way and bucket from which the sixteenth move displaced it, with its quotient in that way and its pointer (DROP_PLACE, DROP_SLOT_LO and DROP_SLOT_HI). The key being learned can itself be dropped when a chain displaces it again.
 
 Which resident a step displaces depends on the revision.
 
 - Base revision: the displaced slot is not specified. A step may displace any of the four residents of a full bucket, and a testbench must accept every choice.
-- Eco revision: the displaced slot is exactly as follows. Each way w has a two-bit pointer P[w]. The steps of a chain run in ways 0, 1, 2 and on, modulo WAYS, the first writing the new key into way 0. A step into a full bucket of way w displaces slot P[w], except when the step before it in the same chain wrote into slot P[w] of way w-1, and then it displaces slot P[w] + 1 modulo 4. The entry being placed is written into the displaced slot, and P[w] becomes that slot + 1 modulo 4. The first step of a chain has no step before it, so it displaces slot P[0]. A step into a bucket with a free slot, a drop, a flush, a read, and a learn, refresh or delete without a chain leave every pointer as it is, and software requests follow the same rule as port requests. Only a core reset returns the pointers to 0.
+- Eco revision: the displaced slot is exactly as follows. Each way w has a two-bit pointer P[w]. The steps of a chain run in ways 0, 1, 2 and on, modulo WAYS, the first writing the new key into way 0. One of the first 16 steps that finds its bucket of way w full displaces slot P[w], except when the step before it in the same chain wrote into slot index P[w] of its bucket in way (w - 1) modulo WAYS (way WAYS - 1 for a step in way 0), and then it displaces slot P[w] + 1 modulo 4. The entry being placed is written into the displaced slot, and P[w] becomes that slot + 1 modulo 4. The first step of a chain has no step before it, so it displaces slot P[0]. A step into a bucket with a free slot, a drop, a flush, a read, and a learn, refresh or delete without a chain leave every pointer as it is, and software requests follow the same rule as port requests. Only a core reset returns the pointers to 0.
 
 Requests that meet on one key are settled by queue order. A learn of a key that is already resident, or that is queued behind another learn of it, refreshes the pointer, and the last learn wins. A learn and a delete of the same key take effect in the order in which they were queued. A software request and a port request enter the queue in separate cycles, and their order is the order of entry, which software cannot choose.
 
@@ -348,4 +348,6 @@ No port takes a transfer while the logic behind it is in reset: key_valid and le
 Scan
 ----
 
-scan_mode = 1 selects test mode. The reset synchronizers are then bypassed, so rst_n and mgmt_rst_n reset their domains directly. scan_en = 1 shifts the eight chains from scan_in to scan_out. Each chain inverts, because the scan flip-flops have only an inverted output. scan_out is 0 while scan_mode is 0.
+scan_mode = 1 selects test mode. The reset synchronizers are then bypassed, so rst_n and mgmt_rst_n reset their domains directly. scan_en = 1 shifts the eight chains from scan_in to scan_out. Each scan flip-flop inverts, because it has only an inverted output, so a chain of odd length returns its input inverted. scan_out is 0 while scan_mode is 0.
+
+The chain lengths of each revision are those of the chain list that its layout writes (``scan_chains.txt`` in the build folder). The eco revision adds its twelve victim pointers to one chain of clk and takes the base revision's two counter flip-flops out of their chains, so a chain whose length changes by an odd number inverts where it did not, or the reverse.

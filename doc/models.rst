@@ -317,7 +317,15 @@ The following had to be decided where the documents leave a choice.
 
 The tests in ``model/test_reference.py`` cover a hit and a miss, refresh in place, delete and delete miss, insertion in way order then slot order, key rebuild from a read slot, a cluster of 21 keys sharing a bucket in every way whose 21st learn moves 16 residents and drops one, lookups of every key between the steps of that chain, a chain that ends in a free slot after one move, flush, queue order for learns and deletes of one key, the 16-entry queue, counter wrap, core reset, the slot format, and the drop at four and six ways. All 18 pass. They were seen to fail on a copy of the model with the drop moved to 15 moves and on a copy that filled slots in slot order before way order.
 
-Seven more tests cover the eco revision's rule: the skip and its wrap from slot 3 to slot 0, the slots of every step of the 16-move chain of the 21-key cluster (0, 1, 0, 1, 0, 1, 2, 1, 2, 1, 2, 3, 2, 3, 2, 3 in ways 0 to 4 in turn) and the pointers after its drop, two chains of two moves in which the first skips in way 1 and the second starts at the pointer of way 0 although the last step filled that index, a chain that ends in a free slot after one move, pointers kept by a flush and a read and cleared by a core reset, and an unknown rule. All 25 tests pass (``pytest model``). The new tests were seen to fail on three copies of the model: one without the skip (five tests fail), one whose core reset keeps the pointers (one fails) and one that carries the slot filled last into the next chain (one fails).
+Seven more tests cover the eco revision's rule: the skip and its wrap from slot 3 to slot 0, the slots of every step of the 16-move chain of the 21-key cluster (0, 1, 0, 1, 0, 1, 2, 1, 2, 1, 2, 3, 2, 3, 2, 3 in ways 0 to 4 in turn) and the pointers after its drop, two chains of two moves in which the first skips in way 1 and the second starts at the pointer of way 0 although the last step filled that index, a chain that ends in a free slot after one move, pointers kept by a flush and a read and cleared by a core reset, and an unknown rule. They were seen to fail on three copies of the model: one without the skip (five tests fail), one whose core reset keeps the pointers (one fails) and one that carries the slot filled last into the next chain (one fails).
+
+Six more tests cover cases from the review of the eco revision.
+
+- The 16-move chain at six ways, from every pointer at 0 with every bucket of a 25-key cluster full: slots 0, 1, 0, 1, 0, 1, 2, 3, 1, 2, 1, 2, 3, 0, 2, 3 in ways 0 to 5 in turn, skips at steps 2, 4, 6, 7 and 8 (step 7 in way 0, from the slot that way 5 filled), pointers 0, 1, 3, 0, 2, 3 after the chain, and a drop at step 17 in way 4 whose drop fields give way 3, the cluster's bucket and the entry that step 16 displaced from slot 3.
+- A chain of one move that ends in a bucket of way 1 whose slots 1 and 3 are free, after two deletes, with each rule. The entry goes into slot 1 and slot 3 stays free.
+- The rule against the form that the RTL computes without a register of the slot filled: the skip applies when a chain is in progress and P[w] + 1 = P[(w - 1) modulo WAYS] modulo 4. Both are called at every step of random fills that run to 20 drops, at four, five and six ways, and must agree. Each fill has 82 to 194 skips, 13 to 22 of them in way 0.
+
+All 31 tests pass (``pytest model``, about 11 s). The new tests were seen to fail on four copies: one whose skip leaves out way 0 (the six-way chain and the three comparisons fail), one whose chain end takes the highest free slot (five tests fail, the two new ones among them), one that records a drop in the way after the one it left (both drop tests fail) and one whose register-free form skips at the first step of a chain (the three comparisons fail).
 
 The reference model has no notion of cycles. It does not model the learn port's ready timing, the gaps that lookups leave for the engine, the sweep's 256 cycles or the management ring.
 

@@ -330,3 +330,114 @@ def test_eco_chain_end_moves_only_evicting_ways(ways):
     assert pool.learn(newcomer, 500) == "placed"
     assert pool.find(leavers[0]) == (1, 0x33, 0)
     assert pool.victim.pointers == [1, 0, 0, 0, 0]
+
+
+def test_eco_chain_of_sixteen_moves_at_six_ways():
+    count = 6
+    ways = reference.Ways(count)
+    crowd = keys_sharing_buckets(ways, [0x3C] * count, 4 * count + 1)
+    pool = Pool(count, rule="eco")
+    for index, key in enumerate(crowd[:-1]):
+        assert pool.learn(key, index) == "learn"
+
+    rule = pool.victim
+    chosen = []
+    skipped = []
+
+    def recording(way, bucket, previous_slot):
+        pointer = rule.pointers[way]
+        slot = rule(way, bucket, previous_slot)
+        chosen.append((way, slot))
+        skipped.append(slot != pointer)
+        return slot
+
+    pool.victim = recording
+    pool.offer(False, crowd[-1], 99)
+    assert pool.start() == "chain"
+    outcomes = []
+    while pool.busy:
+        if len(outcomes) == 15:
+            way, bucket, slot = 3, 0x3C, 3
+            quotient, _, pointer = unpack_slot(pool.table[way][bucket][slot])
+            last_displaced = (ways.key(way, bucket, quotient), pointer)
+        outcomes.append(pool.step())
+    assert outcomes == ["moved"] * 16 + ["dropped"]
+
+    # step 7 in way 0 skips because way 5's step filled slot 1, the wrap from the last way
+    slots = [0, 1, 0, 1, 0, 1, 2, 3, 1, 2, 1, 2, 3, 0, 2, 3]
+    assert chosen == [(step % count, slot) for step, slot in enumerate(slots)]
+    assert [step + 1 for step, skip in enumerate(skipped) if skip] == [2, 4, 6, 7, 8]
+    assert rule.pointers == [0, 1, 3, 0, 2, 3]
+
+    # step 17 in way 4 drops the entry that step 16 displaced from slot 3 of way 3
+    snapshot = pool.snapshot()
+    assert (snapshot["drop_way"], snapshot["drop_bucket"]) == (3, 0x3C)
+    quotient, valid, pointer = unpack_slot(snapshot["drop_slot"])
+    assert valid
+    assert (ways.key(3, 0x3C, quotient), pointer) == last_displaced
+    assert pool.lookup(last_displaced[0]) == (False, 0)
+
+
+@pytest.mark.parametrize("rule", ["base", "eco"])
+def test_chain_end_takes_lowest_free_slot(ways, rule):
+    pool = Pool(WAYS, rule=rule)
+    # slots 1 and 3 of bucket 0x33 in way 1 are free when the chain's only move reaches it
+    fillers = keys_sharing_buckets(ways, [0x55] + [0x66] * (WAYS - 1), 4)
+    blockers = keys_sharing_buckets(ways, [0x55] + [0x33] * (WAYS - 1), 4)
+    leavers = keys_sharing_buckets(ways, [0x11] + [0x33] * (WAYS - 1), 4)
+    crowd = keys_sharing_buckets(ways, [0x11] * WAYS, 4 * (WAYS - 1) + 1)
+    newcomer = crowd.pop()
+    for index, key in enumerate(fillers + blockers):
+        pool.learn(key, index)
+    assert [pool.find(key) for key in blockers] == [(1, 0x33, slot) for slot in range(4)]
+    pool.delete(blockers[1])
+    pool.delete(blockers[3])
+    for index, key in enumerate(leavers + crowd):
+        pool.learn(key, index)
+
+    assert pool.learn(newcomer, 500) == "placed"
+    assert pool.counters["moves"] == 1
+    assert pool.find(newcomer) == (0, 0x11, 0)
+    assert pool.find(leavers[0]) == (1, 0x33, 1)
+    assert not unpack_slot(pool.read(1, 0x33, 3))[1]
+
+
+class RegisterFreeVictim:
+    """The eco rule as the hardware forms it: the skip from the pointers and whether a chain is in progress."""
+
+    def __init__(self, ways):
+        self.pointers = [0] * ways
+
+    def __call__(self, way, bucket, previous_slot):
+        in_chain = previous_slot is not None
+        slot = self.pointers[way]
+        if in_chain and (slot + 1) % reference.SLOTS == self.pointers[(way - 1) % len(self.pointers)]:
+            slot = (slot + 1) % reference.SLOTS
+        self.pointers[way] = (slot + 1) % reference.SLOTS
+        return slot
+
+
+@pytest.mark.parametrize("count", [4, 5, 6])
+def test_eco_skip_needs_no_register(count):
+    rule = reference.PointerVictim(count)
+    hardware = RegisterFreeVictim(count)
+    skips = {"all": 0, "wrap": 0}
+
+    def both(way, bucket, previous_slot):
+        pointer = rule.pointers[way]
+        slot = rule(way, bucket, previous_slot)
+        assert hardware(way, bucket, previous_slot) == slot
+        if slot != pointer:
+            skips["all"] += 1
+            skips["wrap"] += way == 0
+        return slot
+
+    pool = Pool(count, victim=both)
+    for key in random_keys(4 * reference.BUCKETS * count, 40 + count):
+        pool.offer(False, key, 1)
+        pool.run()
+        if pool.counters["drops"] >= 20:
+            break
+    assert pool.counters["drops"] >= 20
+    assert skips["wrap"] > 0 and skips["all"] > 50
+    assert hardware.pointers == rule.pointers
