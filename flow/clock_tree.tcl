@@ -19,9 +19,11 @@ foreach sram $srams {
 
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew
 
-# SRAMs at the leaves' depth
-# Each SRAM gets a leaf buffer of its own beside its clock pin, on the nearest net that feeds leaves of ungated
-# registers, so that the SRAMs and the registers of the relocation loop see about the same edge.
+# SRAMs one level above the leaves
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net one level above the nearest leaf of
+# ungated registers. The SRAMs then see the edge one buffer ahead of the registers around them: the SRAMs' 50 ps
+# input hold, which padded more than a thousand of their pins at the leaves' depth, gains that buffer's delay, and
+# the relocation loop into the address pins gives up the same.
 source flow/scan_trace.tcl
 proc behind_gate {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -55,7 +57,12 @@ foreach sram $srams {
         lassign $leaf inst x y
         list $inst [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     }]] 0 0]
-    $pin connect [[$nearest findITerm A] getNet]
+    set feed [[$nearest findITerm A] getNet]
+    set parent [driver_of $feed]
+    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        set feed [[[$parent getInst] findITerm A] getNet]
+    }
+    $pin connect $feed
     set name [string map {\\ {} [ _ ] _ . _} [regsub {\.u_macro$} [$sram getName] {}]]
     insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [sta::find_pin [$sram getName]/clk] \
         -location [list [expr {double($pin_x) / $dbu - 2.0}] [expr {double($pin_y) / $dbu}]] \

@@ -11,6 +11,8 @@ report_stage detail_route
 # The loop's nets are held, so that this round's hold buffers land off the loop as well.
 source flow/sram_hold.tcl
 set loop [relocation_nets]
+pad_loop_scan_hold $loop $eco_hold_margin
+pad_port_scan_hold $port_hold_margin
 hold_loop $loop 1
 repair_routed $rules $eco_setup_margin $eco_hold_margin $slew_margin $cap_margin {*}$signal_layers
 hold_loop $loop 0

@@ -57,12 +57,22 @@ set clock_layers {M4 M7}
 set supply_pin_layer M9
 
 # placement
-set place_density 0.62
+# At 0.62 the placer packed the hash, transform and compare trees into one cluster in the west half of the
+# middle band, and global routing overflowed there with any reserve. At 0.45 they spread over the band.
+set place_density 0.45
+set strap_layer M5
+set strap_pair_width 0.192
+set screen_margin 0.5
+set screen_density 20
 set buffer_cell BUFx4_ASAP7_75t_L
 
 # scan
 set scan_chains 8
 set mgmt_chain 7
+
+# room for the victim-choice ECO: a square of this side, in um, around the engine's victim-choice registers
+set eco_room_size 20.0
+set eco_leaf_sinks 4
 
 # clock tree
 set clock_wire_layer M5
@@ -81,17 +91,19 @@ set slew_margin 10
 set cap_margin 10
 
 # global route
-# No tracks are held back for detailed routing. With any reserve the router left one or two edges over the reserve
-# in the middle band, beside the west bank columns, each with free tracks, and detailed routing has closed every
-# run without a marker.
-set route_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+# A share of each layer's tracks is held back for detailed routing and later changes: 30% on M2 and M3, which take
+# the cell pins' access, and 10% on M4 and M5. M6 and M7 carry the relocation loop's long wires from the engine to
+# the bank columns, which fill their tracks beside the engine.
+set route_adjustments {M2 0.30 M3 0.30 M4 0.10 M5 0.10 M6 0.0 M7 0.0}
 set route_iterations 100
 set route_setup_margin 15
 set route_hold_margin 8
 
 # repair on the routed layout
 set eco_setup_margin 20
-set eco_hold_margin 5
+# The constraints' 8 ps of hold uncertainty stand; a margin of 5 ps on top cost a thousand buffers here for one ps.
+set eco_hold_margin 2
+set port_hold_margin 12
 
 # finish
 # Each threshold flavour has its own implant, so its gaps take fillers of that flavour. Decap cells fill the

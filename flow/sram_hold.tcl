@@ -117,3 +117,51 @@ proc hold_loop {loop value} {
         [$block findNet $name] setDoNotTouch $value
     }
 }
+
+# Scan inputs on the loop's nets
+# A chain may pass from a row register to the next flop, and the held loop net then takes no hold buffer from the
+# repairs. Such a scan input gets its buffer here, on its own branch of the net, which leaves the loop's path alone.
+proc pad_loop_scan_hold {loop margin} {
+    set block [ord::get_db_block]
+    set padded 0
+    foreach name [dict keys $loop] {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "SI"} continue
+            set pin [sta::find_pin [[$iterm getInst] getName]/SI]
+            if {[get_property $pin slack_min] >= $margin} continue
+            insert_buffer -buffer_cell $::hold_buffer -load_pins [list $pin] -buffer_name loop_scan_hold -net_name loop_scan_hold
+            incr padded
+        }
+    }
+    puts "loop scan hold: $padded scan inputs padded"
+}
+
+# Scan inputs from the ports
+# The hold of a chain's first flop rests on the skew between the input's reference register and that flop, which
+# sign-off's extraction read 6 ps below the flow's, so these few paths are padded to a wider margin.
+proc pad_port_scan_hold {margin} {
+    set block [ord::get_db_block]
+    set padded 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]]} continue
+        set pending [list [$bterm getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set pin [sta::find_pin [$inst getName]/SI]
+                    if {[get_property $pin slack_min] < $margin} {
+                        insert_buffer -buffer_cell $::hold_buffer -load_pins [list $pin] -buffer_name port_scan_hold -net_name port_scan_hold
+                        incr padded
+                    }
+                } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend pending [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+    }
+    puts "port scan hold: $padded scan inputs padded"
+}
