@@ -81,8 +81,14 @@ detail_route: global_route
 route_eco: detail_route
 	$(call stage,route_eco,$(STAMPS)/detail_route $(LAYOUT_HOOKS) flow/sram_hold.tcl flow/route_eco.tcl,$(BUILD)/route_eco.odb,$(LAYOUT) flow/route_eco.tcl)
 
-finish: route_eco
-	$(call stage,finish,$(STAMPS)/route_eco $(LAYOUT_HOOKS) flow/finish.tcl,$(BUILD)/final.def,$(LAYOUT) flow/finish.tcl)
+# The eco revision fills the database that its ECO stage leaves, the base the one of route_eco.
+REVISION ?= base
+ECO_BUILD ?= build/eco
+BASE_BUILD ?= build/$(DESIGN)
+FINISH_FROM := $(if $(filter eco,$(REVISION)),eco,route_eco)
+
+finish: $(FINISH_FROM)
+	$(call stage,finish,$(STAMPS)/$(FINISH_FROM) $(LAYOUT_HOOKS) flow/finish.tcl,$(BUILD)/final.def,FINISH_FROM=$(FINISH_FROM) $(LAYOUT) flow/finish.tcl)
 
 gds: finish
 	$(call stage,gds,$(STAMPS)/finish flow/gds.py,$(BUILD)/final.gds,klayout -zz -rd build=$(BUILD) -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/gds.py)
@@ -110,13 +116,65 @@ views: gds timing_view_slow timing_view_typical timing_view_fast
 timing_view_%: finish
 	$(call stage,timing_view_$*,$(STAMPS)/finish $(SDC_FILES) $(LAYOUT_HOOKS) flow/timing_view.tcl,$(BUILD)/views/$(DESIGN)_$*.lib,VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl)
 
-# the whole sign-off: layout to GDS and views, the sign-off command, then the project's own checks
-signoff: views
+# port arcs of each corner's timing view against the routed block, in sessions of their own
+VIEW_ARCS_DIR ?= $(BUILD)/view_arcs
+.PHONY: view-arcs view-arcs-fault
+view-arcs:
+	@mkdir -p $(VIEW_ARCS_DIR); rm -f $(VIEW_ARCS_DIR)/block_*.txt $(VIEW_ARCS_DIR)/view_*.txt
+	@for corner in slow typical fast; do for part in block view; do \
+	    ARCS_DIR=$(VIEW_ARCS_DIR) VIEW_CORNER=$$corner VIEW_PART=$$part $(VIEW_ARCS) scripts/view_arcs.tcl \
+	        > $(VIEW_ARCS_DIR)/$${part}_$$corner.log 2>&1 || tail -3 $(VIEW_ARCS_DIR)/$${part}_$$corner.log; \
+	done; done
+	@ARCS_DIR=$(VIEW_ARCS_DIR) VIEW_PART=compare $(VIEW_ARCS) scripts/view_arcs.tcl > $(VIEW_ARCS_DIR)/compare.log 2>&1; \
+	    status=$$?; sed -n '/^corner /,$$p' $(VIEW_ARCS_DIR)/compare.log; \
+	    grep -q "^CHECK view_arcs PASS" $(VIEW_ARCS_DIR)/compare.log && exit $$status; \
+	    grep -q "^CHECK view_arcs" $(VIEW_ARCS_DIR)/compare.log || echo "CHECK view_arcs FAIL cannot run"; exit 1
+
+# The check must fail on views with one arc shortened.
+view-arcs-fault:
+	@python3 tests/cases/plant_view_arc.py $(BUILD) $(VIEW_ARCS_DIR)/planted
+	@if $(MAKE) --no-print-directory view-arcs BUILD=$(VIEW_ARCS_DIR)/planted VIEW_ARCS_DIR=$(VIEW_ARCS_DIR)/planted/arcs \
+	    > $(VIEW_ARCS_DIR)/planted.log 2>&1; then echo "view_arcs passed views with a planted arc"; exit 1; fi
+	@grep "result_valid\|^CHECK" $(VIEW_ARCS_DIR)/planted.log
+
+# the whole sign-off of both revisions: the base, then the ECO on the base's routed database
+.PHONY: signoff-revision eco
+signoff:
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_CORES) > $(LOGS)/signoff.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF" $(LOGS)/signoff.log; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
+	$(MAKE) --no-print-directory eco-source && \
+	$(MAKE) --no-print-directory signoff-revision REVISION=eco BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) \
+	    RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	grep -h "^revision " $(BUILD)/logs/verdict.txt $(ECO_BUILD)/logs/verdict.txt; \
 	exit $$status
+
+# one revision: layout to GDS and views, the sign-off command, then the project's own checks
+# SIGNOFF_ARGS may add --record, to renew runs/signoff.csv.
+SIGNOFF_ARGS ?= --release
+signoff-revision: views
+	@status=0; own=pass; \
+	signoff run signoff/$(DESIGN).toml -D variant=$(REVISION) -D build=$(BUILD) -D base=$(BASE_BUILD) -j $(SIGNOFF_CORES) \
+	    $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF" $(LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory own-checks || { status=1; own=fail; }; \
+	echo "revision $(REVISION): $$(grep -h '^SIGNOFF' $(LOGS)/signoff.log | tail -1 | cut -c1-60), own checks $$own" \
+	    | tee $(LOGS)/verdict.txt; \
+	exit $$status
+
+# The eco revision: the patched RTL's synthesis, its difference from the base's synthesis, and the ECO script on
+# the base's routed database. Run with REVISION=eco BUILD=$(ECO_BUILD); the base is made first.
+ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*))
+ECO_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/design.json)
+eco:
+	@$(MAKE) --no-print-directory finish REVISION=base BUILD=$(BASE_BUILD)
+	@$(MAKE) --no-print-directory eco-source
+	@$(MAKE) --no-print-directory synth REVISION=eco BUILD=$(BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+	$(call stage,eco,$(BASE_BUILD)/stamps/finish $(BASE_BUILD)/stamps/synth $(STAMPS)/synth flow/eco_diff.py flow/eco.tcl \
+	    $(SDC_FILES) $(LAYOUT_HOOKS) flow/sram_hold.tcl,$(BUILD)/eco.odb,\
+	    python3 flow/eco_diff.py $(BASE_BUILD)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/final.v \
+	        $(BUILD)/eco_patch.txt $(ECO_LIBERTY) && \
+	    BASE_BUILD=$(BASE_BUILD) $(LAYOUT) flow/eco.tcl)
+	@grep -h "^eco" $(LOGS)/eco.log | tail -12
 
 # testbench runs and the Murphi models
 bench:
@@ -125,6 +183,31 @@ bench:
 model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C murphi
+
+# Sources of the eco revision: a copy of rtl/, tb/ and design.json with every eco/*.patch applied in name order.
+# The copy's design.json names the copied files. It is remade only when the digest of its inputs changes.
+ECO_SOURCE ?= build/eco/source
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source
+
+eco-source:
+	@digest=$$(find rtl tb design.json $(ECO_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-16); \
+	if [ -f $(ECO_SOURCE)/design.json ] && [ "$$digest" = "$$(cat $(ECO_SOURCE)/.digest 2>/dev/null)" ]; then \
+	    echo "eco-source: up to date"; exit 0; fi; \
+	rm -rf $(ECO_SOURCE); mkdir -p $(ECO_SOURCE); cp -r rtl tb design.json $(ECO_SOURCE)/; \
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco-source: $$patch"; \
+	    patch -p1 -s -F 0 -N -r - --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || \
+	        { echo "eco-source: $$patch does not apply"; rm -rf $(ECO_SOURCE); exit 1; }; \
+	done; \
+	python3 -c 'import json, os, sys; root = sys.argv[1]; path = os.path.join(root, "design.json"); \
+	    design = json.load(open(path)); \
+	    copied = lambda names: [os.path.join(root, name) if os.path.exists(os.path.join(root, name)) else name for name in names]; \
+	    design["files"], design["inc"] = copied(design["files"]), copied(design["inc"]); \
+	    design["bench"]["files"], design["bench"]["inc"] = copied(design["bench"]["files"]), copied(design["bench"]["inc"]); \
+	    json.dump(design, open(path, "w"), indent=2)' $(ECO_SOURCE) || { rm -rf $(ECO_SOURCE); exit 1; }; \
+	echo $$digest > $(ECO_SOURCE)/.digest; echo "eco-source: $(ECO_SOURCE) written"
 
 # checks of every landing
 ci:
@@ -142,16 +225,16 @@ check-stage: $(CHECK_STAGE)
 
 check-floorplan: $(CHECK_STAGE)
 	@mkdir -p $(LOGS)
-	@BUILD_DIR=$(BUILD) CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def openroad -exit -no_init scripts/check_floorplan.tcl \
+	@CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def $(LAYOUT) scripts/check_floorplan.tcl \
 	    > $(LOGS)/check_floorplan_$(CHECK_STAGE).log 2>&1; status=$$?; \
 	    grep -h "^FAIL\|^check_floorplan" $(LOGS)/check_floorplan_$(CHECK_STAGE).log; exit $$status
 
 # The floorplan check must fail on a layout with known faults planted in it.
 check-floorplan-fault: scan_stitch
 	@mkdir -p $(LOGS)
-	@BUILD_DIR=$(BUILD) openroad -exit -no_init tests/cases/floorplan_faults.tcl > $(LOGS)/floorplan_faults.log 2>&1 || \
+	@$(LAYOUT) tests/cases/floorplan_faults.tcl > $(LOGS)/floorplan_faults.log 2>&1 || \
 	    { tail -20 $(LOGS)/floorplan_faults.log; exit 1; }
-	@if BUILD_DIR=$(BUILD) CHECK_DEF=$(BUILD)/floorplan_faults.def openroad -exit -no_init scripts/check_floorplan.tcl \
+	@if CHECK_DEF=$(BUILD)/floorplan_faults.def $(LAYOUT) scripts/check_floorplan.tcl \
 	    > $(LOGS)/check_floorplan_faults.log 2>&1; then \
 	    echo "check_floorplan passed a layout with planted faults"; exit 1; fi
 	@grep -h "^FAIL" $(LOGS)/check_floorplan_faults.log
@@ -174,14 +257,15 @@ equivalence: scan_stitch
 OWN_CHECKS := $(BUILD)/own_checks
 FAULTS := $(BUILD)/faults
 own_check = BUILD_DIR=$(BUILD) CHECK_DIR=$(1) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
-            FOUR_STATE_SIM="$(FOUR_STATE_SIM)" python3 scripts/$(2)
+            FOUR_STATE_SIM="$(FOUR_STATE_SIM)" POWER_ANALYSIS="$(POWER_ANALYSIS)" python3 scripts/$(2)
 XCHECK = $(call own_check,$(OWN_CHECKS),xcheck.py) $(BUILD)/final.v
 SCAN_SHIFT = $(call own_check,$(OWN_CHECKS),scan_shift.py) $(BUILD)/final.v $(BUILD)/scan_chains.txt
 SLVT_SHARE = $(call own_check,$(OWN_CHECKS),slvt_share.py) $(BUILD)/final.v
-OUTLINE = $(call own_check,$(OWN_CHECKS),outline.py) $(BUILD)/pdn.def
+OUTLINE = $(call own_check,$(OWN_CHECKS),outline.py) $(if $(filter eco,$(REVISION)),$(BASE_BUILD),$(BUILD))/pdn.def
+GRID_FROZEN = $(call own_check,$(OWN_CHECKS),grid_frozen.py) $(BASE_BUILD)/final.def $(BUILD)/final.def
 IDLE_POWER = $(call own_check,$(OWN_CHECKS),idle_power.py) $(BUILD)/final.v $(BUILD)/views/$(DESIGN).spef
 
-.PHONY: xcheck scan-shift slvt-share outline idle-power own-checks check-faults
+.PHONY: xcheck scan-shift slvt-share outline idle-power own-checks check-faults grid-frozen-fault
 
 xcheck: finish
 	@$(XCHECK)
@@ -205,6 +289,7 @@ own-checks: views
 	$(SLVT_SHARE) || status=1; \
 	$(OUTLINE) || status=1; \
 	$(IDLE_POWER) || status=1; \
+	$(if $(filter eco,$(REVISION)),$(GRID_FROZEN) || status=1;) \
 	exit $$status
 
 # Each check must fail on a copy of the layout with a fault planted in it, and must fail, not pass, on a missing input.
@@ -216,6 +301,12 @@ define planted
 	    ! grep -q "^CHECK $(1) FAIL cannot run" $(FAULTS)/$(1)_missing.log; then \
 	    cat $(FAULTS)/$(1)_missing.log; echo "$(1) did not fail on a missing input"; exit 1; fi
 endef
+
+# The grid check of the eco revision must fail on a layout with a supply wire dropped and an SRAM moved.
+grid-frozen-fault:
+	@mkdir -p $(FAULTS)
+	@python3 tests/cases/plant_grid_fault.py $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def
+	$(call planted,grid_frozen,$(call own_check,$(FAULTS),grid_frozen.py) $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def,grid_frozen.py)
 
 check-faults: views
 	@mkdir -p $(FAULTS)

@@ -1,5 +1,10 @@
 source flow/settings.tcl
-read_stage route_eco 0
+# the base fills route_eco's database, the eco revision that of its ECO stage
+set from route_eco
+if {[info exists ::env(FINISH_FROM)]} {
+    set from $::env(FINISH_FROM)
+}
+read_stage $from 0
 
 # fill, after routing
 filler_placement $fill_cells

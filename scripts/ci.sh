@@ -32,7 +32,14 @@ signoff_step() {
     ! grep -q "^FAIL " $log
 }
 
+# the eco revision's bench, on its patched copy of the sources
+eco_bench() {
+    make eco-source || return 1
+    signoff_step build/ci/signoff_eco_bench.out -D variant=eco --only lock,design,bench --out build/signoff_ci_eco -j $THREADS
+}
+
 step signoff_function signoff_step build/ci/signoff_function.out --only lock,design,bench,mutants,coverage --out build/signoff_ci -j $THREADS
+step signoff_eco_bench eco_bench
 step flow make ci-flow THREADS=$THREADS
 step floorplan_fault make check-floorplan-fault THREADS=$THREADS
 step equivalence make equivalence THREADS=$THREADS

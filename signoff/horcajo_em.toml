@@ -1,14 +1,10 @@
-include = "signoff/horcajo_em.limits.toml"
-design = "design.json"
+include = ["signoff/horcajo_em.limits.toml", "signoff/horcajo_em_$variant.toml"]
 
-# the flow's build folder, as make's BUILD
+# the revision (base, or eco with -D variant=eco) and the flow's build folder, as make's BUILD
 [vars]
+variant = "base"
 build = "build/horcajo_em"
-
-[files]
-synth = "$build/synth/horcajo_em.v"
-def = "$build/final.def"
-gds = "$build/final.gds"
+base = "build/horcajo_em"
 
 # Static drop at the typical corner, fed as the chip's bumps feed the block: each rail has a bump every 50 um in
 # x and y, on a lattice centred on the die, and the two rails are offset by 25 um in both directions. A bump

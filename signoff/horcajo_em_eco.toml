@@ -1,0 +1,31 @@
+# sources from make eco-source
+design = "build/eco/source/design.json"
+name = "horcajo_em-eco"
+
+[files]
+synth = "$build/synth/horcajo_em.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# What the requirements freeze, against the base's routed database: pins and their order, the outline, the clock
+# tree, the place of every cell of the base, and the grid's own layers.
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "V8", "M9"]
+# Excepted: the two flops of the shared counter, which the ECO removes, and the twelve pointer flops, which join
+# existing leaves of the clock tree as new sinks; and the base's synthesized gates of the counter and of the old
+# slot select, which drive nothing once the selects are rewired and are removed as dead logic.
+except = [
+    "u_engine.victim_counter*", "u_engine.victim_pointer*",
+    "_35888_", "_35889_", "_35890_", "_35891_", "_35892_", "_39396_", "_39398_", "_39399_", "_39400_",
+    "_39402_", "_39403_", "_39404_", "_39405_", "_39406_", "_39407_", "_39408_", "_39409_", "_39410_",
+    "_39411_", "_39412_", "_39413_", "_39414_", "_39415_", "_39416_", "_39417_", "_39418_",
+]
+reason = "the ECO replaces the shared victim counter by per-way pointers: its flops and the logic that only they and the old selects used are removed, and the new flops are added sinks of existing clock leaves"
+
+# the layout change that the frozen database allows
+[[goal]]
+figure = "cells_changed"
+value = "cells_added + cells_moved"
+max = 300
