@@ -92,14 +92,103 @@ Relocation step
 
 A step starts from bank w's row register, which holds the bucket of the entry to place.
 
-- If the row has a free slot, the entry is written there, the entry in flight is cleared and the request ends.
-- If the row is full after 16 moves, the entry in flight is dropped. It is counted, and its slot, bucket and way are kept as the last dropped entry. Nothing is written.
+- If the row has a free slot, the entry is written into the lowest-numbered free slot, the entry in flight is cleared and the request ends.
+- If the row is full after 16 moves, the entry in flight is dropped and nothing is written. The drop is counted, and the entry is kept as the last dropped entry in the form of the way from which the sixteenth move displaced it: that way, its bucket there and its slot word with the quotient of that way.
 - Otherwise victim choice gives slot s. In one cycle, s selects the victim's (q || b), the eight bucket rows of T_w give its bucket b' in way w+1, and the grant sends b' to bank w+1's address pins. At that edge bank w is written with the entry in slot s, bank w+1 is read at b', and the victim becomes the entry in flight. The two banks differ, so one granted edge serves both.
 - At the next edge bank w+1's row register captures the read data, and the entry to place becomes the victim in way w+1 form, from the 60 rows of T_w applied to the entry in flight. The next step can run in the cycle after that, so a chain advances at most every second cycle.
 
 The path from the row register through the slot select and the eight bucket rows of T_w to the address pins of the next bank is the relocation loop, and it must close in one cycle. The slot select's control comes from a register. Free-slot detection decides only the write and chip enables, not the next bank's address. The 52 quotient rows of T_w are used one cycle later from the entry in flight and are kept off the loop.
 
 Victim choice in the base design is a two-bit counter that advances in every cycle. Its value reaches the slot select only while a chain is in progress, through a registered enable, so the T_w trees do not toggle at idle.
+
+Victim choice in the eco revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection applies to the eco revision only. The base revision keeps the counter above.
+
+Each way w has a two-bit victim pointer P[w]. The steps of a chain run in ways 0, 1, 2 and on, modulo WAYS. A step that evicts, which is a step in way w whose bucket is full while the chain has made fewer than 16 moves, evicts slot s = P[w]. The exception is a step whose previous step, in the same chain, filled slot index P[w] of its bucket in way (w - 1) modulo WAYS, which for a step in way 0 is way WAYS - 1. That step evicts s = P[w] + 1 modulo 4 instead, so that the index just written in the way before is not the next to go in way w. The first step of a chain writes the new key into way 0 and has no previous step, so it always takes P[0]. The step writes the entry that it places into the evicted slot, and sets P[w] to s + 1 modulo 4. A step whose bucket has a free slot writes the lowest-numbered free slot, as in the base revision, and a step whose bucket is full after 16 moves drops the entry in flight. Neither evicts, and neither changes a pointer.
+
+For example, at six ways with every pointer at 0 and every bucket of the chain full, a 16-move chain evicts slots 0, 1, 0, 1, 0, 1, 2, 3, 1, 2, 1, 2, 3, 0, 2, 3. Steps 2, 4, 6, 7 and 8 skip. Step 7 is in way 0 and skips because step 6 filled slot 1 of way 5 and P[0] is 1. Step 17, in way 4, drops the entry that step 16 displaced from slot 3 of way 3, and the pointers are left at 0, 1, 3, 0, 2, 3.
+
+The requirement asks that victim choice skip the slot that the previous step filled. Read literally, that slot is in the bank of the way before, which a step in way w cannot choose, so the rule would be the pointer alone. Nor would a reading as the slot that the same chain filled in way w on its previous pass change a choice. That slot is not chosen at the next pass anyway, because the eviction set P[w] one past it, only an eviction in way w moves P[w], and the skip adds at most one. This specification therefore reads the slot as a slot index, the index that the previous step filled in its own bucket. It is the reading under which the skip changes a choice, and its state is already held in the pointers, as shown below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Victim pointers
+     - Slot filled by the previous step
+   * - Eviction in way w (a step that moves a resident)
+     - P[w] = s + 1 modulo 4, the other ways unchanged
+     - Becomes s
+   * - Chain start (the probe finds every bucket full)
+     - Unchanged
+     - None
+   * - Chain end in a free slot
+     - Unchanged
+     - None
+   * - Drop after 16 moves
+     - Unchanged
+     - None
+   * - Flush, read window, learn or delete without a chain
+     - Unchanged
+     - None, as no chain is in progress
+   * - Core reset
+     - All 0
+     - None
+
+A software learn or delete goes through the same queue and follows the same rule as a port request. A core reset abandons a chain in progress as in the base revision. The pointers cannot be read or written from the ring.
+
+The slot that the previous step filled needs no register. The previous step was an eviction in way (w - 1) modulo WAYS, which left that way's pointer one above the slot that it filled, so the skip applies exactly when P[w] + 1 = P[(w - 1) modulo WAYS] modulo 4. Whether there was a previous step is the valid bit of the entry in flight (flight_valid), which the first eviction of a chain sets and the chain's end, its drop and a core reset clear. The eco revision therefore adds the pointers alone, 2 x WAYS flip-flops (twelve at six ways), and removes the counter's two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Core reset
+     - Loaded
+   * - victim_pointer[w], one for each way
+     - 2
+     - 0
+     - At each eviction in way w, with s + 1 modulo 4
+   * - victim_slot, slot_select[w] (as in the base revision)
+     - 2
+     - 0
+     - In the cycle before a step, with the choice for the stepping way
+
+The pointers are clocked by clk without a clock gate of their own and reset synchronously, as victim_slot and the slot selects beside them are. The ECO script makes them scan flip-flops and hangs each on the nearest leaf buffer of clk that already clocks registers of the engine. That leaf must not be behind a clock gate, because the pointers load at every eviction and at a core reset, and no gate of the engine opens for both. The script links all twelve, in order of x, into one scan chain of clk, ahead of that chain's flip-flop nearest to their centre, and takes the counter's two flip-flops out of their chains. The twelve pointers leave the parity of the chain that they join as it was, and each counter flip-flop that leaves a chain changes that chain's parity (see Test). The scan shift check of the eco revision reads the chain lengths from the chain list that the ECO script writes, so it shifts every chain at its new length and expects the inversion that the length gives.
+
+Figures of the ECO run, to be entered from its run record: the chain that the pointers join, its length before and after the ECO, and the chains that the counter's two flip-flops leave, with their lengths.
+
+As in the base revision, the slot select of the stepping bank and victim_slot are loaded in the cycle before a step, now from the pointers and the in-flight valid bit. The select therefore still comes from registers, and the relocation loop from the row register to the next bank's address gains no gate. While a step waits for its grant the choice stays the same, because the pointers change only at an eviction and the valid bit only at an eviction or the chain's end.
+
+Cells of the eco revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen layout allows at most 300 cells added or moved. The estimate below counts the logic of the eco revision at six ways in flip-flops, two-input gates and 2:1 muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Cells
+   * - Victim pointers, 2 x 6 scan flip-flops
+     - 12
+   * - Per way: P[w] + 1 (2), the compare with the pointer of the way before and flight_valid (3), the choice between P[w] and P[w] + 1 (2)
+     - 6 x 7 = 42
+   * - Per way: the load enable from the step and value_way (1), next value with reset for 2 bits (4)
+     - 6 x 5 = 30
+   * - victim_slot + 1, shared by the pointers
+     - 2
+   * - Choice of the stepping way for victim_slot, 2 bits from 6 one-hot ways
+     - 6
+   * - Total added
+     - 92
+   * - Removed: the counter's 2 flip-flops and its increment
+     - about 4
+
+The slot selects keep their cells and take the choice in place of the counter, so they are rewired, not added. A trial of the ECO script on an earlier base layout added 127 cells (12 flip-flops and 115 gates), rewired 14 registers, removed 28 cells (the counter's 2 flip-flops and logic that no longer had a load) and moved none. That is 127 against the limit of 300, and 169 if rewired and removed cells were counted as well. The figures of the ECO run on the released base layout are in its run record.
 
 Entry in flight
 ~~~~~~~~~~~~~~~
@@ -161,12 +250,12 @@ Modes: ``func`` (scan_en = 0, scan_mode = 0) and ``shift`` (scan_mode = 1, scan_
 Clock gating
 ------------
 
-One clock-gate level for each gated group, and no gate behind another. A gate's enable covers every event that loads its registers, reset included. Data registers of stages K to O are gated by the valid of the stage before, and stage K opens on a key or a probe. Row registers are gated by the engine's read of their bank, queue entries by their write, counters by their increment, and request and snapshot registers by their load. SRAM clock pins and the row registers hang at the same depth of the register tree, with no separate macro tree.
+One clock-gate level for each gated group, and no gate behind another. A gate's enable covers every event that loads its registers, reset included. Data registers of stages K to O are gated by the valid of the stage before, and stage K opens on a key or a probe. Row registers are gated by the engine's read of their bank, queue entries by their write, counters by their increment, and request and snapshot registers by their load. SRAM clock pins hang on the register tree one level above the row registers, with no separate macro tree.
 
 Test
 ----
 
-Full scan with 8 chains: 7 on clk and 1 on mgmt_clk. The kit's scan flip-flop (SDFH) has an inverted output only, so chains invert. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement. Clock gates take scan_en on their test pin. No chain ends on a synchronizer's first stage. The asynchronously cleared flip-flops of the reset synchronizers are not scanned.
+Full scan with 8 chains: 7 on clk and 1 on mgmt_clk. The kit's scan flip-flop (SDFH) has an inverted output only, so every flip-flop inverts and a chain of odd length returns its input inverted. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after global placement. Clock gates take scan_en on their test pin. No chain ends on a synchronizer's first stage. The asynchronously cleared flip-flops of the reset synchronizers are not scanned.
 
 Relocation loop budget
 ----------------------
@@ -217,4 +306,4 @@ Rails run on M1 and M2. M5 straps run over the whole core, including the SRAMs, 
 Clock tree
 ----------
 
-clk and mgmt_clk each get a buffered tree with bounded skew. The clock gates that the RTL instantiates are the only gating level. The SRAMs' clock pins are taken off before the tree is built and then hung on leaf buffers of the register tree, at the depth of the relocation loop's row registers, so that there is no separate macro tree. Hold padding into the SRAMs is inserted on the lookup, sweep and write address paths ahead of the address mux, off the relocation loop.
+clk and mgmt_clk each get a buffered tree with bounded skew. The clock gates that the RTL instantiates are the only gating level. The SRAMs' clock pins are taken off before the tree is built. Each then gets a buffer of its own beside the pin, driven from the net one level above the nearest ungated leaf of the register tree, so there is no separate macro tree and the SRAMs see the edge about one buffer (25 to 60 ps at SS) ahead of the registers around them. The SRAM inputs' 50 ps hold requirement gains that time, which the relocation loop into the address pins gives up. Clocked at the leaves' depth instead, the SRAM inputs took about 3,400 hold buffers, a tenth of the placed cells. The hold padding that remains is inserted on the lookup, sweep and write address paths ahead of the address mux, off the relocation loop.
