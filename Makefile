@@ -9,9 +9,13 @@ SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
 
-# RTL from design.json, else the packages and then the rest of rtl/
-RTL_FILES ?= $(shell if [ -f design.json ]; then \
-    python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+# RTL from design.json, or from the patched copy's for the eco revision, else the packages and then the rest of rtl/
+REVISION ?= base
+ECO_SOURCE ?= build/eco/source
+DESIGN_JSON = $(if $(filter eco,$(REVISION)),$(ECO_SOURCE)/design.json,design.json)
+RTL_FILES ?= $(shell if [ -f $(DESIGN_JSON) ]; then \
+    python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON); \
+    elif [ "$(REVISION)" = eco ]; then echo $(DESIGN_JSON)-is-missing; \
     else ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$$'; fi)
 
 LOGS := $(BUILD)/logs
@@ -82,7 +86,6 @@ route_eco: detail_route
 	$(call stage,route_eco,$(STAMPS)/detail_route $(LAYOUT_HOOKS) flow/sram_hold.tcl flow/route_eco.tcl,$(BUILD)/route_eco.odb,$(LAYOUT) flow/route_eco.tcl)
 
 # The eco revision fills the database that its ECO stage leaves, the base the one of route_eco.
-REVISION ?= base
 ECO_BUILD ?= build/eco
 BASE_BUILD ?= build/$(DESIGN)
 FINISH_FROM := $(if $(filter eco,$(REVISION)),eco,route_eco)
@@ -143,8 +146,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-revision || status=1; \
 	$(MAKE) --no-print-directory eco-source && \
-	$(MAKE) --no-print-directory signoff-revision REVISION=eco BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) \
-	    RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=eco BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) || status=1; \
 	grep -h "^revision " $(BUILD)/logs/verdict.txt $(ECO_BUILD)/logs/verdict.txt; \
 	exit $$status
 
@@ -164,11 +166,10 @@ signoff-revision: views
 # The eco revision: the patched RTL's synthesis, its difference from the base's synthesis, and the ECO script on
 # the base's routed database. Run with REVISION=eco BUILD=$(ECO_BUILD); the base is made first.
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*))
-ECO_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCE)/design.json)
 eco:
 	@$(MAKE) --no-print-directory finish REVISION=base BUILD=$(BASE_BUILD)
 	@$(MAKE) --no-print-directory eco-source
-	@$(MAKE) --no-print-directory synth REVISION=eco BUILD=$(BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+	@$(MAKE) --no-print-directory synth REVISION=eco BUILD=$(BUILD)
 	$(call stage,eco,$(BASE_BUILD)/stamps/finish $(BASE_BUILD)/stamps/synth $(STAMPS)/synth flow/eco_diff.py flow/eco.tcl \
 	    $(SDC_FILES) $(LAYOUT_HOOKS) flow/sram_hold.tcl,$(BUILD)/eco.odb,\
 	    python3 flow/eco_diff.py $(BASE_BUILD)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/final.v \
@@ -186,7 +187,6 @@ model:
 
 # Sources of the eco revision: a copy of rtl/, tb/ and design.json with every eco/*.patch applied in name order.
 # The copy's design.json names the copied files. It is remade only when the digest of its inputs changes.
-ECO_SOURCE ?= build/eco/source
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 .PHONY: eco-source
