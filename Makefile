@@ -170,10 +170,9 @@ eco:
 	@$(MAKE) --no-print-directory finish REVISION=base BUILD=$(BASE_BUILD)
 	@$(MAKE) --no-print-directory eco-source
 	@$(MAKE) --no-print-directory synth REVISION=eco BUILD=$(BUILD)
-	$(call stage,eco,$(BASE_BUILD)/stamps/finish $(BASE_BUILD)/stamps/synth $(STAMPS)/synth flow/eco_diff.py flow/eco.tcl \
+	$(call stage,eco,$(BASE_BUILD)/stamps/finish $(STAMPS)/synth flow/eco_diff.py flow/eco.tcl flow/settings.tcl \
 	    $(SDC_FILES) $(LAYOUT_HOOKS) flow/sram_hold.tcl,$(BUILD)/eco.odb,\
-	    python3 flow/eco_diff.py $(BASE_BUILD)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v $(BASE_BUILD)/final.v \
-	        $(BUILD)/eco_patch.txt $(ECO_LIBERTY) && \
+	    python3 flow/eco_diff.py $(BASE_BUILD)/final.v $(BUILD)/synth/$(DESIGN).v $(BUILD)/eco_patch.txt $(ECO_LIBERTY) && \
 	    BASE_BUILD=$(BASE_BUILD) $(LAYOUT) flow/eco.tcl)
 	@grep -h "^eco" $(LOGS)/eco.log | tail -12
 

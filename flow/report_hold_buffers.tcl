@@ -6,7 +6,7 @@ read_db $build/$::env(REPORT_STAGE).odb
 set block [ord::get_db_block]
 
 proc is_hold_buffer {inst} {
-    regexp {^(sram_hold|hold)[0-9]*$} [$inst getName]
+    regexp {^(sram_hold|hold|loop_scan_hold|port_scan_hold)[0-9]*$} [$inst getName]
 }
 
 proc sink_class {inst} {

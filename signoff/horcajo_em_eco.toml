@@ -14,13 +14,15 @@ start = "$base/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
 # Excepted: the two flops of the shared counter, which the ECO removes, and the twelve pointer flops, which join
-# existing leaves of the clock tree as new sinks; and the base's synthesized gates of the counter and of the old
-# slot select, which drive nothing once the selects are rewired and are removed as dead logic.
+# existing leaves of the clock tree as new sinks; and the cells of the frozen base that drive nothing once the
+# selects are rewired (the counter's and the old selects' gates, with the buffers that repair put behind them),
+# which the ECO removes as dead logic. The names are those of the frozen base's database.
 except = [
     "u_engine.victim_counter*", "u_engine.victim_pointer*",
-    "_35888_", "_35889_", "_35890_", "_35891_", "_35892_", "_39396_", "_39398_", "_39399_", "_39400_",
-    "_39402_", "_39403_", "_39404_", "_39405_", "_39406_", "_39407_", "_39408_", "_39409_", "_39410_",
-    "_39411_", "_39412_", "_39413_", "_39414_", "_39415_", "_39416_", "_39417_", "_39418_",
+    "_35889_", "_35890_", "_35891_", "_35892_", "_39396_", "_39398_", "_39399_", "_39400_",
+    "_39402_", "_39403_", "_39404_", "_39405_", "_39406_", "_39407_", "_39408_", "_39409_",
+    "_39410_", "_39411_", "_39412_", "_39413_", "_39414_", "_39415_", "_39416_", "_39417_",
+    "_39418_", "hold8140", "rebuffer4934", "rebuffer4935", "remap6638", "remap6639",
 ]
 reason = "the ECO replaces the shared victim counter by per-way pointers: its flops and the logic that only they and the old selects used are removed, and the new flops are added sinks of existing clock leaves"
 
