@@ -208,8 +208,9 @@ def main():
         stack.append(data)
         if name in base:
             rewires.append(name)
+    # Scan outputs are tied low in the RTL and driven by the chains in the layout, so they are left out.
     for name, direction in eco_ports.items():
-        if direction == "output" and eco_values.get(name) != base_values.get(name):
+        if direction == "output" and not name.startswith("scan_out") and eco_values.get(name) != base_values.get(name):
             stack.append(name)
     while stack:
         net = stack.pop()
