@@ -119,7 +119,7 @@ The functional ECO's victim choice (a two-bit pointer per way) changes the archi
      - A chain step finds two free slots in its bucket. Neither document said which one it writes, so the eco rule predicted the slot index of each later eviction but not the resident that it moves.
      - medium
      - Both documents name the slot: the lowest-numbered free slot, as the RTL writes in both revisions.
-     - Model test test_chain_end_takes_lowest_free_slot, with both rules, in which the chain ends in a bucket whose slots 1 and 3 are free. Bench case to be added (a chain that ends in a bucket with two free slots).
+     - Model test test_chain_end_takes_lowest_free_slot, with both rules, in which the chain ends in a bucket whose slots 1 and 3 are free. test=chains (chain_end_two_free) in both revisions, where a chain of one move ends in a bucket of way 1 whose slots 1 and 3 are free, and the read window must show the displaced resident in slot 1 and slot 3 still free.
    * - E2
      - After a drop, "its place and pointer are kept" could name the way that displaced the entry (w) or the way whose full bucket refused it (w+1).
      - low
@@ -129,7 +129,7 @@ The functional ECO's victim choice (a two-bit pointer per way) changes the archi
      - The specification wrote P[w-1] without "modulo WAYS", and the models document's 16-move chain is at five ways, where no skip falls at the wrap. At six ways, from every pointer at 0 and every bucket full, step 7 is in way 0 and skips because P[5] = 2 = P[0] + 1.
      - low
      - Both documents write the way before as (w - 1) modulo WAYS, and the specification gives the six-way chain as an example. The reference model already gave that chain, so the rule was not changed.
-     - Model test test_eco_chain_of_sixteen_moves_at_six_ways checks the slots 0, 1, 0, 1, 0, 1, 2, 3, 1, 2, 1, 2, 3, 0, 2, 3, the skips at steps 2, 4, 6, 7 and 8, the pointers 0, 1, 3, 0, 2, 3 and the drop at step 17. test=victim (pointers_of_every_way) passes from way 5 to way 0 twice in each of its three 16-move chains and reads every slot back, but does not count skips at the wrap.
+     - Model test test_eco_chain_of_sixteen_moves_at_six_ways checks the slots 0, 1, 0, 1, 0, 1, 2, 3, 1, 2, 1, 2, 3, 0, 2, 3, the skips at steps 2, 4, 6, 7 and 8, the pointers 0, 1, 3, 0, 2, 3 and the drop at step 17. test=victim (pointers_of_every_way) passes from way 5 to way 0 twice in each of its three 16-move chains, reads every slot back, and counts the steps in way 0 that skip after a step in way 5 (two in the last run of the eco revision), failing if there are none.
    * - E4
      - "A step into a full bucket of way w displaces slot P[w]" includes, read literally, the step that drops after 16 moves, which displaces nothing.
      - low

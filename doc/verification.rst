@@ -18,7 +18,7 @@ Each run is selected by ``+test=NAME`` and ends with BENCH PASS or BENCH FAIL. A
    * - update
      - learn, hit, refresh, delete, delete miss, the same key twice in the queue, two keys in one SRAM word
    * - chains
-     - chains of several lengths and 16-move chains that end in a drop, with every moving key looked up around each step, also under random key traffic
+     - chains of several lengths and 16-move chains that end in a drop, with every moving key looked up around each step, also under random key traffic, and a chain that ends in a bucket with two free slots
    * - flush
      - a flush in the middle of a chain and right after a learn, and a sweep of a full table
    * - core_reset
@@ -61,6 +61,20 @@ The high_fill run fills the table from empty. Learns are offered in batches, and
 
 The base figure comes from ``signoff run signoff/horcajo_em.toml --only lock,design,bench -j 4`` (bench_fill_at_first_drop), and the eco figure from the same command with ``-D variant=eco`` after ``make eco-source``. The bench's random numbers are its own, so each figure is one fill with one set of keys, not a mean. The reference model's fill figures over 200 seeds are in the models document.
 
+Chain end with two free slots
+-----------------------------
+
+The chains run ends with the section chain_end_two_free, in which a chain of one move ends in a bucket of way 1 whose slots 1 and 3 are free. The four residents of the new key's bucket in way 0 share their bucket in every way, and in way 1 that bucket is not the new key's. Each of them is a key with the same bucket in every way, XORed with the difference between a share-1 key and a cluster key. Whichever resident the chain displaces therefore ends in the same bucket, so the case needs no knowledge of the victim choice and holds for both revisions.
+
+The bench learns the four residents, then keys of the same bucket in every way for ways 1 to WAYS - 1, then four keys for the bucket of way 1, and deletes the second and fourth of these. Before the chain it reads both buckets through the read window: way 0 with its four residents in slots 0 to 3 in learning order, and way 1 with slots 0 and 2 taken and slots 1 and 3 free. After the chain the new key must stand in exactly one slot of way 0, where one of the residents stood, that resident must stand in slot 1 of way 1, and slot 3 must still be free. MOVES must have advanced by one, and every key of the case is looked up during and after the chain.
+
+The section was seen to fail on a copy of the RTL in which the chain end takes the highest free slot instead of the lowest (the slot loop of ``chain_free_slot`` in ``update_engine.sv`` reversed). Its chains run, alone in a configuration in the build folder, then ended with BENCH FAIL and these two errors only:
+
+::
+
+   way 1 bucket 209 slot 1 reads be049070093fd367, expected cbbf1b2681e65f2b
+   way 1 bucket 209 slot 3 reads cbbf1b2681e65f2b, but the chain must end in the lower free slot 1
+
 Eco revision
 ------------
 
@@ -84,12 +98,101 @@ The patch adds a placement model to the bench. It places every request that the 
    * - core_reset_in_chain
      - A core reset in the middle of a 16-move chain, with P[0] and P[1] not 0 before it, then the fill and two chains of two moves that must start from pointers at 0.
 
-Across these sections 13 steps skip the slot filled before, 2 of them from slot 3 to slot 0. The run fails if either count is 0. The high_fill run also uses the placement model in the eco revision. DROPS after each batch must equal the number of drops that the pointers give, and the first dropped entry must be the one that they give, after about 5,600 learns and every chain on the way.
+Across these sections 13 steps skip the slot filled before. Two of them go from slot 3 to slot 0, and two are steps in way 0 of pointers_of_every_way that follow a step in way 5, where the way before a step wraps round. The run fails if any of these three counts is 0. The high_fill run also uses the placement model in the eco revision. DROPS after each batch must equal the number of drops that the pointers give, and the first dropped entry must be the one that they give, after about 5,600 learns and every chain on the way.
 
-The eco bench has not yet been run on the base RTL (the eco revision's sources with ``rtl/update_engine.sv`` of the base revision), so it has not been seen that the new checks fail there.
+The skip in way 0 was seen to be checked on a copy of the eco revision's RTL in which way 0 never skips (``(way != 0)`` added to the term of ``victim_skip``). The chains and victim run, alone, then passed the first two 16-move chains of pointers_of_every_way and failed after the third, which holds both skips in way 0, with 15 errors. The first two were:
+
+::
+
+   key 008a261b8e34505 was dropped, the victim pointers drop key 0066619235ccab0
+   way 0 bucket 60 slot 0 reads fadfb91fbc3548f2, the victim pointers place key 013c7a015df40f9 there
+
+Eco bench on the base RTL
+-------------------------
+
+To see that the checks of the eco revision fail where the victim choice is the base revision's, the eco revision's sources (``make eco-source``) were copied with ``rtl/update_engine.sv`` replaced by the base revision's file, and the copy's design.json was pointed at it. A configuration in the build folder, kept out of the repository, includes the specification's limits file, names that design.json and the SRAM model, and was run with ``signoff run CONFIG --only design,bench``. It is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+     - First message
+   * - test=chains, then victim
+     - BENCH FAIL, 160 errors
+     - ``way 1 bucket 65 slot 1 reads c23cee218bae1f0d, the victim pointers place key f89f4a32308e406 there``, in skip_of_the_slot_filled
+   * - test=high_fill
+     - BENCH FAIL, 2 errors
+     - ``DROPS reads 1 after 5665 learns, the victim pointers give 0``, then ``key 87a8e45c781e3e5 was dropped, the victim pointers drop key 000000000000000``
+   * - the other ten
+     - BENCH PASS
+     -
+
+The chains part of the first run passed, chain_end_two_free included, and so did pointers_after_core_reset, which fills the cluster without a chain. The errors start at the first chain of skip_of_the_slot_filled, where the base revision's counter takes slot 0 of way 1. The bench prints its first 40 errors only, so the same run was repeated from a copy of the bench that prints them all, which gave the errors of each section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section of the victim test
+     - Errors on the base RTL
+   * - pointers_after_core_reset
+     - 0
+   * - skip_of_the_slot_filled
+     - 15
+   * - pointers_after_flush
+     - 46
+   * - pointers_of_every_way
+     - 84
+   * - core_reset_in_chain
+     - 15
+
+In high_fill the base revision dropped its first entry after 5,665 learns, at a fill where the eco revision's pointers give no drop yet.
 
 
-In the last run of the sign-off command's function checks on the bench of commit 620c5a4, the bench caught 27 of 30 mutants over all modules and 17 of 20 in control logic, and covered 99.6% of the RTL's lines and 99.5% of its branches. Six mutants survived. Each was applied by hand to a copy of the RTL and run through all twelve runs, and in each case the change either does not show at the ports or changes only what the interface leaves free:
+Sign-off function checks
+------------------------
+
+Both revisions were run through the sign-off command's function checks with the bench described here. The base revision's figures come from ``signoff run signoff/horcajo_em.toml --only lock,design,bench,mutants,coverage -j 4``, and the eco revision's from the same command with ``-D variant=eco`` after ``make eco-source``. Both runs ended with SIGNOFF PARTIAL, every check that they ran having passed. The simulator's wall times of the twelve runs add up to 8.7 s in the base revision and 8.3 s in the eco revision, the longest being high_fill at 5.6 s and 5.3 s, against 40 s for all runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Eco
+     - Bar
+   * - bench runs with BENCH PASS
+     - 12 of 12
+     - 12 of 12
+     - every run
+   * - mutants caught, all modules
+     - 27 of 30
+     - 27 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 17 of 20
+     - 17 of 20
+     - 14 of 20
+   * - lines reached
+     - 99.61% (511 of 513)
+     - 99.62% (526 of 528)
+     - 90%
+   * - branches reached
+     - 99.53% (210 of 211)
+     - 99.54% (216 of 217)
+     - 90%
+   * - bench_lookup_mpps
+     - 937.2
+     - 937.2
+     - 893
+   * - bench_fill_at_first_drop
+     - 92.19
+     - 91.73
+     -
+
+In both revisions the report gives "27 of 30 caught (1 others proved equivalent, 1 set aside)" over all modules and "17 of 20 caught (3 others proved equivalent)" in control logic, and notes 20 mutants (21 in the eco revision) set aside and redrawn because each changes only the SRAMs' idle pins, unused reads or the order of words, or scan mode. One mutant of the eco revision fell in the ECO's new logic, a bit of the pointer's increment in ``update_engine.sv`` inverted, and test=chains,then=victim caught it. The line and branch left unreached in both revisions are those of request_sender that raise a request which had to wait at its start for the previous acknowledge to fall. The management side's timing in these runs never starts a request that early.
+
+Six mutants survived, the same six in both revisions. The change of each either does not show at the ports or changes only what the interface leaves free, so no test at the ports can catch it, and none was written:
 
 .. list-table::
    :header-rows: 1
@@ -103,15 +206,13 @@ In the last run of the sign-off command's function checks on the bench of commit
    * - request_sender: stale-acknowledge flag stuck at 0
      - the next request rises one management cycle earlier, after the acknowledge has already been seen low
    * - update_engine: ``phase == STEP`` stuck at 1 in the step's end
-     - while a step advances the row register still holds a full row, so the step cannot end early
+     - outside STEP the term reaches only the clear of flight_valid, which is 1 only in ADVANCE, where the row register still holds a full row
    * - request_sender: snapshot request raised despite the core-reset flag
      - the capture happens one cycle later, which the interface does not fix
    * - request_receiver: confirm count compare inverted on the read window
      - a read withdrawn by a management reset is performed without an answer, which changes nothing at the ports
 
-The reasons for all but the read-range mutant come from reading the RTL and from these runs, not from a proof.
-
-The figures above are for the bench of commit 620c5a4. The high_fill run, the joined gate and queue_full run and the eco revision's victim test have not yet been through a finished run of the mutants and coverage checks on either revision. In ``signoff run signoff/horcajo_em.toml -D variant=eco --only mutants,coverage`` on the eco revision, coverage passed (90% of lines and branches reached), and the only line left in uncovered.txt is the branch of request_sender that sees the request low while its acknowledge is still high. The line and branch percentages were not yet written out, and the mutants check had not ended, when this was written. The same check on the base revision was not started.
+The reasons come from reading the RTL, and each mutant was also applied by hand to a copy of the base revision's RTL and run through all twelve runs of an earlier bench, which passed. Only the read-range reason rests on a proof. The mutants were not applied by hand to the eco revision.
 
 Weaknesses
 ----------
@@ -119,7 +220,10 @@ Weaknesses
 - A key in flight is picked for lookup by chance, since the ports do not show which key the engine carries. Design review case R6 is therefore covered with high probability, not for certain.
 - The bench does not test counter wrap at 2^32, the absence of table reads while lookups are disabled (not visible at the ports), or scan mode. Scan shift is covered by the own check ``scan_shift`` on the final netlist.
 - A request started in the short window after the core leaves reset, while STATUS.core_reset is still 1, is not tested, since its timing cannot be pinned at the ports.
-- The bench was run at five and six ways only. The eco revision's bench was run at six ways only.
+- The bench was run at five and six ways only. The eco revision's bench was run at six ways only, so the skip in way 0 after the last way was seen only after way 5.
+- chain_end_two_free covers a chain of one move that ends in way 1, with slots 1 and 3 free. A longer chain that ends in a bucket with two free slots, and other pairs of free slots, are covered only by the reference model's test.
+- The six surviving mutants have no test, because their changes do not show at the ports or fall within what the interface leaves free. Their reasons rest on reading the RTL and, for the base revision, on runs of an earlier bench.
+- The eco bench was run on the base RTL from a configuration in the build folder, and CI does not repeat it. The mutated copies that showed the two new cases failing were run the same way.
 - fill_at_first_drop comes from one fill with the bench's own random keys, so it is one sample and not a mean.
 - The base revision's victim choice is not checked, since the interface leaves it free. Only the dropped entry and the table after the drop are checked there.
 - The victim test reads back the buckets of the chains that it makes. The high_fill run compares only the drop count and the first dropped entry with the placement model, not every slot of the full table.

@@ -1,6 +1,6 @@
 --- a/tb/horcajo_em_tb.sv
 +++ b/tb/horcajo_em_tb.sv
-@@ -245,6 +245,30 @@
+@@ -245,6 +245,31 @@
    int engine_pause = 0;
    longint pause_until = 0;
  
@@ -27,11 +27,12 @@
 +  logic [59:0] last_dropped = '0;
 +  int skips = 0;
 +  int wrapped_skips = 0;
++  int way_wrap_skips = 0;
 +
    function automatic logic [11:0] value_of(input logic [59:0] key);
      return table_ref.exists(key) ? {1'b1, table_ref[key]} : 12'd0;
    endfunction
-@@ -255,15 +279,18 @@
+@@ -255,15 +280,18 @@
      if (entry.delete_op) begin
        if (table_ref.exists(entry.key)) begin
          table_ref.delete(entry.key);
@@ -52,7 +53,7 @@
        table_ref[entry.key] = entry.ptr;
      end
      retired++;
-@@ -286,6 +313,12 @@
+@@ -286,6 +314,12 @@
    // a core reset clears the queue, the engine and the counters, and its sweep clears the table
    function automatic void model_core_reset();
      table_ref.delete();
@@ -65,7 +66,7 @@
      pending.delete();
      fading.delete();
      candidate.delete();
-@@ -316,6 +349,7 @@
+@@ -316,6 +350,7 @@
        retire_one();
      end
      table_ref.delete();
@@ -73,7 +74,7 @@
    endfunction
  
    // answers that a lookup presented now may give
-@@ -519,6 +553,7 @@
+@@ -519,6 +554,7 @@
      logic [60:0] step;
  
      cycle++;
@@ -81,7 +82,7 @@
  
      // resets asked for by the test, at this falling edge
      if (core_assert_request) begin
-@@ -1041,6 +1076,93 @@
+@@ -1041,6 +1077,95 @@
            fail($sformatf("%s: fill vectors do not give bucket %0d in way %0d", name, bucket, way));
    endtask
  
@@ -142,6 +143,8 @@
 +        skips++;
 +        if (slot == 0)
 +          wrapped_skips++;
++        if (way == 0)
++          way_wrap_skips++;
 +      end
 +      index = place_index(way, bucket, slot);
 +      victim = placed[index];
@@ -175,7 +178,7 @@
    // start of every run
    task automatic bring_up();
      logic [31:0] data;
-@@ -1274,6 +1396,7 @@
+@@ -1274,6 +1399,7 @@
      if (drop_seen && drop_key != dropped)
        fail($sformatf("key %h went missing in the chain, but the dropped entry is key %h", drop_key, dropped));
      $display("chain dropped key %h from way %0d bucket %0d", dropped, way, place_read[7:0]);
@@ -183,7 +186,7 @@
      table_ref.delete(dropped);
      drop_watch = 1'b0;
      drop_seen = 1'b0;
-@@ -2490,12 +2613,17 @@
+@@ -2576,12 +2702,17 @@
        take_snapshot(status);
        if (status != DONE)
          fail($sformatf("SNAPSHOT ended with status %b", status));
@@ -201,7 +204,7 @@
          $display("first drop after %0d learns in %0d batches, the last of %0d", learned.size(), batches, size);
          $display("FIGURE fill_at_first_drop %0.2f", 100.0 * real'(table_ref.size()) / real'(slots));
        end else if (drop_seen) begin
-@@ -2518,6 +2646,174 @@
+@@ -2604,6 +2735,177 @@
      check_counters(ALL_COUNTERS & ~(8'd1 << MOVES));
    endtask
  
@@ -326,6 +329,7 @@
 +    placement_counts = 1'b1;
 +    skips = 0;
 +    wrapped_skips = 0;
++    way_wrap_skips = 0;
 +    fill_cluster();
 +    for (int way = 0; way < ways; way++)
 +      expect_bucket(way, cluster_bucket[way]);
@@ -352,9 +356,11 @@
 +    quiesce();
 +    for (int round = 0; round < 3; round++)
 +      long_chain(bucket, 4 * ways + 1 + round);
-+    if (skips == 0 || wrapped_skips == 0)
-+      fail($sformatf("bench: %0d skips, %0d from slot 3 to slot 0, so the rule is not exercised", skips, wrapped_skips));
-+    $display("%0d steps skipped the slot filled before, %0d of them from slot 3 to slot 0", skips, wrapped_skips);
++    if (skips == 0 || wrapped_skips == 0 || way_wrap_skips == 0)
++      fail($sformatf("bench: the rule is not exercised, with %0d skips, %0d from slot 3 to slot 0, %0d in way 0 after way %0d",
++                     skips, wrapped_skips, way_wrap_skips, ways - 1));
++    $display("%0d steps skipped the slot filled before, %0d of them from slot 3 to slot 0 and %0d in way 0 after way %0d",
++             skips, wrapped_skips, way_wrap_skips, ways - 1);
 +
 +    // the pointers moved by the chains above, and by half a chain, are 0 again after a core reset
 +    section("core_reset_in_chain");
@@ -376,7 +382,7 @@
    task automatic perform(input string name);
      case (name)
        "workload": run_workload();
-@@ -2533,6 +2829,7 @@
+@@ -2619,6 +2921,7 @@
        "snapshot_reset": run_snapshot_reset();
        "registers": run_registers();
        "high_fill": run_high_fill();

@@ -1280,6 +1280,90 @@ module horcajo_em_tb;
     candidate.delete();
   endtask
 
+  // A one-move chain into a bucket of way 1 whose slots 1 and 3 are free. The four residents of the new key's bucket
+  // in way 0 share their bucket of way 1, so the chain ends there whichever of them it displaces.
+  task automatic chain_end_two_free();
+    logic [59:0] lower [8];
+    logic [59:0] keys [$];
+    logic [59:0] offset;
+    logic [59:0] extra;
+    logic [59:0] moved;
+    logic [63:0] data;
+    int bucket;
+    int end_bucket;
+    int taken;
+
+    section("chain_end_two_free");
+    flush_table(accepted);
+    bucket = 'h5a;
+    offset = share_key(1, 0) ^ cluster[0];
+    for (int i = 0; i < 8; i++)
+      lower[i] = fill_key(bucket, i + 1) ^ offset;
+    end_bucket = int'(bucket_of(1, lower[0]));
+    if (end_bucket == bucket || bucket_of(0, lower[0]) != 8'(bucket))
+      fail($sformatf("bench: keys for way 0 bucket %0d lead to bucket %0d of way 1", bucket, end_bucket));
+
+    // way 0 and way 1 by the first free slot, the other ways by keys of the same bucket in every way
+    for (int i = 0; i < 4; i++)
+      learn(lower[i], pointer_of(lower[i]));
+    for (int i = 0; i < 4 * (ways - 1); i++)
+      learn(fill_key(bucket, 16 + i), pointer_of(fill_key(bucket, 16 + i)));
+    for (int i = 4; i < 8; i++)
+      learn(lower[i], pointer_of(lower[i]));
+    forget(lower[5]);
+    forget(lower[7]);
+    quiesce();
+    for (int slot = 0; slot < 4; slot++)
+      expect_slot(0, bucket, slot, slot_of(0, lower[slot], pointer_of(lower[slot])));
+    for (int slot = 0; slot < 4; slot += 2)
+      expect_slot(1, end_bucket, slot, slot_of(1, lower[4 + slot], pointer_of(lower[4 + slot])));
+    for (int slot = 1; slot < 4; slot += 2) begin
+      read_slot(1, end_bucket, slot, data);
+      if (data[11])
+        fail($sformatf("way 1 bucket %0d slot %0d reads %h after its key was deleted", end_bucket, slot, data));
+    end
+
+    extra = fill_key(bucket, 8);
+    for (int i = 0; i < 4; i++)
+      keys.push_back(lower[i]);
+    keys.push_back(lower[4]);
+    keys.push_back(lower[6]);
+    keys.push_back(extra);
+    learn(extra, pointer_of(extra));
+    expect_count[MOVES] += 1;
+    chain_traffic(keys);
+    quiesce();
+    look_up(keys);
+
+    // the new key takes the displaced resident's slot, and that resident the lowest free slot of way 1
+    taken = -1;
+    moved = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      read_slot(0, bucket, slot, data);
+      if (data == slot_of(0, extra, pointer_of(extra))) begin
+        if (taken >= 0)
+          fail($sformatf("key %h is in slots %0d and %0d of way 0 bucket %0d", extra, taken, slot, bucket));
+        taken = slot;
+        moved = lower[slot];
+      end else if (data != slot_of(0, lower[slot], pointer_of(lower[slot]))) begin
+        fail($sformatf("way 0 bucket %0d slot %0d reads %h, expected key %h or the new key %h", bucket, slot, data,
+                       lower[slot], extra));
+      end
+    end
+    if (taken < 0) begin
+      fail($sformatf("key %h is in no slot of way 0 bucket %0d after its chain", extra, bucket));
+    end else begin
+      expect_slot(1, end_bucket, 0, slot_of(1, lower[4], pointer_of(lower[4])));
+      expect_slot(1, end_bucket, 1, slot_of(1, moved, pointer_of(moved)));
+      expect_slot(1, end_bucket, 2, slot_of(1, lower[6], pointer_of(lower[6])));
+      read_slot(1, end_bucket, 3, data);
+      if (data[11])
+        fail($sformatf("way 1 bucket %0d slot 3 reads %h, but the chain must end in the lower free slot 1", end_bucket,
+                       data));
+    end
+    check_counters(ALL_COUNTERS);
+  endtask
+
   task automatic run_chains();
     logic [59:0] keys [$];
     logic [59:0] moving [$];
@@ -1404,6 +1488,8 @@ module horcajo_em_tb;
       resolve_drop();
       look_up(keys);
     end
+
+    chain_end_two_free();
   endtask
 
   task automatic run_flush();
