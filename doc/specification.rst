@@ -303,6 +303,18 @@ Power grid
 
 Rails run on M1 and M2. M5 straps run over the whole core, including the SRAMs, where they meet the SRAMs' M4 supply rails. M8 and M9 form the mesh, with 2.0 um straps (the layers' widest) and one strap per rail every 10.8 um, and the supply pins are on M9. Via stacks from M5 to M8 have at most eight rows of cuts, because a taller stack breaks the M6 width rule and leaves V7 cuts outside the M7 pad. The static drop limit is 3% of 0.7 V, 21 mV per rail at the typical corner. Each SRAM is taken as 6 mW, 72 mW for twelve, beside the cells' own power. The block is fed as the chip's bump grid would feed it: one bump per rail every 50 um in both directions, the VDD and VSS lattices offset by 25 um, each landing on its rail's M9 straps under a 16 um pad. These feed points are the sign-off configuration's power sources. Since the block's drop adds to the chip grid's, the chip must keep its own drop to the bumps within what the chip budget leaves after this block's share.
 
+Placement and global routing
+----------------------------
+
+Cells are spread to a target density of 0.45. Over every M5 strap pair a strip from 0.5 um west of the VDD strap to 0.5 um east of the VSS strap is held to 20% cell density while global placement spreads the cells, and the screens are taken off before legalization. The stacked vias from the rails to each strap take about half of M2's tracks across that column, and under the hash, probe and compare trees it was those columns' M2 edges that overflowed. At the stock density of 0.62 the trees packed into one cluster in the west half of the middle band.
+
+Global routing holds back 30% of the tracks on M2 and M3, which carry the cell pins' access, and 10% on M4 and M5, for detailed routing and later changes. M6 and M7 carry the relocation loop's long wires from the engine to the bank columns and keep their full capacity. The global route stage fails on any edge over its adjusted capacity. In the frozen base it ended with none, 683,336 um of global route and its tightest area at 107% of what detailed routing can fill (runs/ record 07).
+
+Room for the ECO
+~~~~~~~~~~~~~~~~
+
+The victim-choice ECO is placed into the frozen base. The room for it is a 20 x 20 um square centred on the engine's victim-choice registers (victim_slot and the phase register), which the report ``flow/report_eco_room.tcl`` finds by name. In the frozen base that square lies at (69.8, 94.7) to (89.8, 114.7) um, at the foot of the middle band beside the slot selects and the address muxes, and holds 888 cells at 30.2% density, with 279 um2 (19,146 sites) free. The ungated leaves of clk that drive the victim-choice registers are BUFx12 with 3 to 14 sinks and a worst sink slew of 16 to 20 ps, so each can take 20 more sinks, and the ECO script hangs at most four new flip-flops on any one of them. Scan chains 3 and 4 pass through the square with 21 and 117 flip-flops in it.
+
 Clock tree
 ----------
 
