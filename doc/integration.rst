@@ -6,7 +6,7 @@ horcajo-em is delivered as one hardened block, ``horcajo_em``, with twelve SRAMs
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/horcajo_em/views/`` from the routed database.
+Two revisions are delivered: the base and the eco revision, whose victim choice uses a pointer per way (see the specification, section "Victim choice in the eco revision"). ``make views`` builds the base's hand-off views into ``build/horcajo_em/views/`` from its routed database, and ``make views REVISION=eco BUILD=build/eco`` the eco revision's into ``build/eco/views/``, from the ECO applied to the base's routed database. ``make signoff`` builds both.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +28,13 @@ Views
 
 The timing views leave out the block's internal exceptions that name a ``-through`` or ``-to`` point, as the model writer warns, so they can be pessimistic on the crossings. Each view is written from a constraint file without the port driver, so the clock port's driver is not counted into every arc.
 
+Differences between the revisions
+---------------------------------
+
+The eco revision keeps the base's pins and pin order (``flow/horcajo_em.pins``), outline, power grid, SRAM places and clock tree, and moves no cell of the base. The LEF is therefore the same apart from its obstructions, and a chip floorplan made for one revision takes the other. The sign-off command's frozen table checks ports, pins, pin order, outline, clock tree, placement and the M8 and M9 layers against the base, and the own check ``grid_frozen`` checks every supply wire and the SRAMs.
+
+The ECO removed the victim counter's two flip-flops and 30 cells that lost their loads, and added 124 cells: twelve pointer flip-flops, as new sinks of three existing clock leaves and in scan chain 4 (754 flip-flops instead of 744), and 112 gates. So the GDS, netlist, SPEF and timing views differ. The port timing differs by the few ps listed below, since the change is inside the engine and no port path runs through it. The scan chain list differs in chain 4, which a chip-level scan test must take from the eco revision's own list.
+
 Layout abstract of the SRAMs
 ----------------------------
 
@@ -38,7 +45,7 @@ Timing views against the block
 
 ``make view-arcs`` compares each corner's timing view with the routed block. For each corner one session times the routed database with its SPEF, the functional constraints and the corner's Liberty, and a second session times the view alone in an empty top under the same constraints. The arcs compared are the setup and hold of every input and the late and early clock to output delay of every output. An input arc runs from the port to the register's check and is taken against the capture clock's edge, so it does not depend on how the input delay is referenced. A difference over 5 ps is listed with its reason. The check fails when an arc is found on one side only, or when the view is more than 5 ps optimistic for a reason other than an exception of the constraints.
 
-In the run on the routed build of commit ``<commit>``, each corner gave 516 arcs on both sides, and 22 port arcs had no timing path in functional mode on either side (scan_en, scan_mode, scan_out, and the hold of both resets, which is a false path). All arcs agreed within 2.6 ps, except the setup arcs of the two resets:
+``make view-arcs`` ran on the routed base, built from an empty folder at commit a362e50, and on the eco revision built on it at commit 7a0ed53 (runs/ records 07 and 08). In both, each corner gave 516 arcs on both sides, and 22 port arcs had no timing path in functional mode on either side (scan_en, scan_mode, scan_out, and the hold of both resets, which is a false path). Every other arc agreed within 5 ps, except the setup arcs of the two resets and their bounds to the scan bypass, which the view does not carry. The base's figures (the eco revision's differ by at most 0.2 ps):
 
 .. list-table::
    :header-rows: 1
@@ -48,15 +55,15 @@ In the run on the routed build of commit ``<commit>``, each corner gave 516 arcs
      - Typical, block / view (ps)
      - Fast, block / view (ps)
    * - rst_n setup
-     - 130.1 / -27.4
-     - 88.0 / -31.6
-     - 65.6 / -32.8
+     - 109.4 / -70.6
+     - 75.9 / -59.7
+     - 55.7 / -55.0
    * - mgmt_rst_n setup
-     - 209.7 / 72.9
-     - 139.5 / 33.7
-     - 102.0 / 13.4
+     - 184.2 / 50.4
+     - 127.4 / 24.7
+     - 93.8 / 8.8
 
-The block bounds each reset to one period of its clock with the clock's latency ignored (``set_max_delay -ignore_clock_latency``), and it also times the reset to the scan bypass gate of the synchronizer, which has no clock. The view carries neither exception. It gives a setup arc against the clock pin, which counts the clock's latency to the synchronizer, so it allows the reset to arrive 88 to 158 ps later than the block's own bound. The chip must constrain the release of both resets at its own level.
+The block bounds each reset to one period of its clock with the clock's latency ignored (``set_max_delay -ignore_clock_latency``), and it also times the reset to the scan bypass gate of the synchronizer, which has no clock. The view carries neither exception. It gives a setup arc against the clock pin, which counts the clock's latency to the synchronizer, so it allows the reset to arrive 85 to 180 ps later than the block's own bound. The chip must constrain the release of both resets at its own level.
 
 Clocks and resets
 -----------------

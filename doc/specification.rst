@@ -159,7 +159,7 @@ The slot that the previous step filled needs no register. The previous step was 
 
 The pointers are clocked by clk without a clock gate of their own and reset synchronously, as victim_slot and the slot selects beside them are. The ECO script makes them scan flip-flops and hangs each on the nearest leaf buffer of clk that already clocks registers of the engine. That leaf must not be behind a clock gate, because the pointers load at every eviction and at a core reset, and no gate of the engine opens for both. The script links all twelve, in order of x, into one scan chain of clk, ahead of that chain's flip-flop nearest to their centre, and takes the counter's two flip-flops out of their chains. The twelve pointers leave the parity of the chain that they join as it was, and each counter flip-flop that leaves a chain changes that chain's parity (see Test). The scan shift check of the eco revision reads the chain lengths from the chain list that the ECO script writes, so it shifts every chain at its new length and expects the inversion that the length gives.
 
-Figures of the ECO run, to be entered from its run record: the chain that the pointers join, its length before and after the ECO, and the chains that the counter's two flip-flops leave, with their lengths.
+In the ECO run on the frozen base (runs/ record 08), the twelve pointers hang four each on three leaves of clk, and they join scan chain 4 ahead of gen_way[1].u_bank.row_q[71]. The counter's two flip-flops left the same chain, which grows from 744 to 754 flip-flops. The other chains keep their lengths (743, 743, 744, 743, 743 and 744 on clk, 583 on mgmt_clk).
 
 As in the base revision, the slot select of the stepping bank and victim_slot are loaded in the cycle before a step, now from the pointers and the in-flight valid bit. The select therefore still comes from registers, and the relocation loop from the row register to the next bank's address gains no gate. While a step waits for its grant the choice stays the same, because the pointers change only at an eviction and the valid bit only at an eviction or the chain's end.
 
@@ -188,7 +188,7 @@ The frozen layout allows at most 300 cells added or moved. The estimate below co
    * - Removed: the counter's 2 flip-flops and its increment
      - about 4
 
-The slot selects keep their cells and take the choice in place of the counter, so they are rewired, not added. A trial of the ECO script on an earlier base layout added 127 cells (12 flip-flops and 115 gates), rewired 14 registers, removed 28 cells (the counter's 2 flip-flops and logic that no longer had a load) and moved none. That is 127 against the limit of 300, and 169 if rewired and removed cells were counted as well. The figures of the ECO run on the released base layout are in its run record.
+The slot selects keep their cells and take the choice in place of the counter, so they are rewired, not added. The ECO run on the frozen base (runs/ record 08) added 124 cells (12 flip-flops and 112 gates), rewired the data inputs of 14 registers, removed 32 cells (the counter's 2 flip-flops and 30 cells that no longer had a load, among them 5 that repair had added) and moved none. That is 124 against the limit of 300. Synthesis built the choice from larger cells than this estimate's two-input gates, but with more of them, since the patch copies the synthesized cone of each changed register down to nets that the base already has.
 
 Entry in flight
 ~~~~~~~~~~~~~~~
