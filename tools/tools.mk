@@ -17,6 +17,9 @@ SIMULATOR = poppy
 # fills in its top and its file list
 FOUR_STATE_SIM = poppy sim --threads $(THREADS) --seed 1 -nospecify --top {top} -f {files}
 
+# floorplan check of the outline's own check: laypnr, on an OpenROAD-Tcl script
+FLOORPLAN_CHECK = laypnr -exit -no_init -threads $(THREADS)
+
 # power of the netlist over the workload's windows: laypnr, on an OpenROAD-Tcl script
 POWER_ANALYSIS = laypnr -exit -no_init -threads $(THREADS)
 
