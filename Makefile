@@ -256,7 +256,8 @@ equivalence: scan_stitch
 OWN_CHECKS := $(BUILD)/own_checks
 FAULTS := $(BUILD)/faults
 own_check = BUILD_DIR=$(BUILD) CHECK_DIR=$(1) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
-            FOUR_STATE_SIM="$(FOUR_STATE_SIM)" POWER_ANALYSIS="$(POWER_ANALYSIS)" python3 scripts/$(2)
+            FOUR_STATE_SIM="$(FOUR_STATE_SIM)" POWER_ANALYSIS="$(POWER_ANALYSIS)" \
+            FLOORPLAN_CHECK="$(FLOORPLAN_CHECK)" python3 scripts/$(2)
 XCHECK = $(call own_check,$(OWN_CHECKS),xcheck.py) $(BUILD)/final.v
 SCAN_SHIFT = $(call own_check,$(OWN_CHECKS),scan_shift.py) $(BUILD)/final.v $(BUILD)/scan_chains.txt
 SLVT_SHARE = $(call own_check,$(OWN_CHECKS),slvt_share.py) $(BUILD)/final.v

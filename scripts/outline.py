@@ -1,9 +1,10 @@
 import os
 import re
+import shlex
 import subprocess
 import sys
 
-from check_support import ROOT, CheckError, main, need, work_folder
+from check_support import ROOT, CheckError, environment, main, need, work_folder
 
 TARGET = 47.0
 TOLERANCE = 1.0
@@ -16,7 +17,7 @@ OUTLINE_FINDINGS = re.compile(r"^FAIL: (utilization |core is |port |clk and rst_
 def check():
     layout = need(sys.argv[1]).resolve()
     log = work_folder("outline") / f"{layout.stem}.log"
-    command = ["openroad", "-exit", "-no_init", "scripts/check_floorplan.tcl"]
+    command = [*shlex.split(environment("FLOORPLAN_CHECK")), "scripts/check_floorplan.tcl"]
     settings = dict(os.environ, CHECK_DEF=str(layout), BUILD_DIR=str(layout.parent))
     try:
         result = subprocess.run(command, cwd=ROOT, env=settings, stdout=subprocess.PIPE,
