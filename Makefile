@@ -159,7 +159,7 @@ signoff-revision: views
 	    $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF" $(LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory own-checks || { status=1; own=fail; }; \
-	echo "revision $(REVISION): $$(grep -h '^SIGNOFF' $(LOGS)/signoff.log | tail -1 | cut -c1-60), own checks $$own" \
+	echo "revision $(REVISION): $$(grep -h '^SIGNOFF' $(LOGS)/signoff.log | tail -1 | cut -d: -f1), own checks $$own" \
 	    | tee $(LOGS)/verdict.txt; \
 	exit $$status
 

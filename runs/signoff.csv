@@ -25,6 +25,7 @@ horcajo_em-eco,bench_idle_end_ns,109046
 horcajo_em-eco,bench_idle_start_ns,106805
 horcajo_em-eco,bench_lookup_mpps,937.2
 horcajo_em-eco,cell_area_um2,4854.27
+horcajo_em-eco,cells_changed,124
 horcajo_em-eco,core_area_um2,44157.1
 horcajo_em-eco,die_area_um2,46029.9
 horcajo_em-eco,excepted_endpoints,13744
