@@ -284,6 +284,11 @@ The loop's first estimate at SS, before layout:
 
 This leaves about 450 ps of the 1066.7 ps period. The row registers sit at the foot of their columns in the middle band, and the columns are ordered so that a step from way w to way w+1 crosses at most two columns. A row register beside the read-data pins instead would add 240 to 275 um of wire to the loop.
 
+Freezes and revisions
+---------------------
+
+The RTL froze at commit a0e7199, which also fixed the outline. The netlist froze at commit 7667b1b, where ``make signoff`` signed off the base revision (runs/ record 07). The eco revision, built on that base, was signed off at commit 48d591d (runs/ record 08), which changes no RTL or flow script. From then on the base revision's RTL, scripts and database are rebuilt unchanged. A change comes only as an ECO on the base's routed database, with its RTL and bench changes as patches in ``eco/``, or with a reason from a report, a review or a failing test. The eco revision is the one functional ECO of the requirements.
+
 Size and number of ways
 -----------------------
 
