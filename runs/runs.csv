@@ -6,4 +6,4 @@ run,commit,ways,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um
 05,6350e49,6,signoff,130.0,0,8.4,0,0,4992,32143,05_power_grid.rst
 06,e234de9,6,signoff,130.0,0,8.4,0,0,4992,32143,06_release_signoff.rst
 07,7667b1b,6,signoff,105.3,0,2.5,0,0,4842,30455,07_frozen_base.rst
-08,7667b1b,6,signoff,105.3,0,2.8,0,0,4854,30547,08_eco.rst
+08,48d591d,6,signoff,105.3,0,2.8,0,0,4854,30547,08_eco.rst
