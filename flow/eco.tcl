@@ -17,6 +17,38 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# pins against the committed pin order file, before and after the ECO
+source flow/pin_order.tcl
+proc check_pins {when} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set die [$::block getDieArea]
+    set channel [open $::pin_order_file]
+    set checked 0
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+        lassign $line pin edge offset
+        set bterm [$::block findBTerm $pin]
+        if {$bterm eq "NULL"} { error "eco: pin $pin of the pin order file is not in the database ($when)" }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        switch $edge {
+            west  { set ok [expr {[$box xMin] == [$die xMin] && abs($y - $offset) < 0.1}] }
+            east  { set ok [expr {[$box xMax] == [$die xMax] && abs($y - $offset) < 0.1}] }
+            north { set ok [expr {[$box yMax] == [$die yMax] && abs($x - $offset) < 0.1}] }
+            south { set ok [expr {[$box yMin] == [$die yMin] && abs($x - $offset) < 0.1}] }
+            default { set ok 0 }
+        }
+        if {!$ok} { error "eco: pin $pin is not at $edge $offset of the pin order file ($when)" }
+        incr checked
+    }
+    close $channel
+    set signals [llength [lmap bterm [$::block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1} }]]
+    if {$checked != $signals} { error "eco: the pin order file places $checked of $signals signal pins" }
+    puts "eco: $checked pins at their places in $::pin_order_file ($when)"
+}
+check_pins "base"
+
 # the base's places, for the figures at the end
 set start_places {}
 set start_masters {}
@@ -413,3 +445,4 @@ dict for {name place} $start_places {
     if {![dict exists $now $name]} { incr count_removed }
 }
 puts "eco figures: cells added $count_added, moved $count_moved, removed $count_removed (fill left out)"
+check_pins "eco"

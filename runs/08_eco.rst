@@ -111,3 +111,14 @@ in the configuration (the counter's and the pointers' flops, and the 30 cells re
 cells_changed (added plus moved) is 124 against 300. Not run for this revision: the planted faults of the own
 checks (``make check-faults``), which were shown on the base; ``make grid-frozen-fault`` on this layout planted a
 dropped M5 supply wire and an SRAM moved by one site, and the grid check failed on both, as it must.
+
+Pin order
+---------
+
+After these runs ``flow/eco.tcl`` gained a check that every signal pin of the base's database, and again of the
+ECO's, stands at the edge and place that the committed pin order file ``flow/horcajo_em.pins`` gives (within
+0.1 um), and stops otherwise. Run on its own against the frozen base, it passed with the committed file (271 pins)
+and stopped on a copy in which key_valid was moved to 120 um. The eco revision was then built again with it, by ``make views
+REVISION=eco BUILD=build/eco`` at the same thread count, and its final DEF, netlist, chain list, SPEF, LEF and
+Liberty at all three corners were the same as those of the signed-off layout, so the sign-off run at 48d591d
+stands for it. No sign-off run was repeated at the commit that adds the check.
