@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of horcajo-em delivers two revisions of the block ``horcajo_em`` at commit 48d591d, both rebuilt by ``make signoff`` from an empty build folder and signed off by the sign-off command with ``--release``.
+Release 1.0 of horcajo-em delivers two revisions of the block ``horcajo_em``. ``make signoff`` built both and the sign-off command, run with ``--release``, signed off the base at commit 7667b1b and the eco revision at commit 48d591d. Later commits change documents and records, and add a pin check to the ECO script that leaves the eco revision's layout the same (runs/ record 08).
 
 .. list-table::
    :header-rows: 1
