@@ -1,9 +1,9 @@
-run,commit,ways,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,record
-01,dfb5e26,5,synthesis,,,,,,17210,21939,01_first_synthesis.rst
-02,dfb5e26,5,detail_place,20.4,0,30.9,0.099,,18366,,02_first_placement.rst
+run,commit,ways,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,record
+01,dfb5e26,5,synthesis,,,,,,3451,21939,01_first_synthesis.rst
+02,dfb5e26,5,detail_place,20.4,0,30.9,0.099,,4321,,02_first_placement.rst
 03,69056ff,6,signoff,83.1,0,8.9,0,210,4992,32160,03_routed_six_ways.rst
 04,69056ff,6,own_checks,,,,,,,32143,04_own_checks.rst
-05,6350e49,6,signoff,130.0,0,8.4,0,0,4992,32143,05_power_grid.rst
-06,e234de9,6,signoff,130.0,0,8.4,0,0,4992,32143,06_release_signoff.rst
+05,6350e49,6,signoff,130.0,0,8.4,0,0,4969,32143,05_power_grid.rst
+06,e234de9,6,signoff,130.0,0,8.4,0,0,4969,32143,06_release_signoff.rst
 07,7667b1b,6,signoff,105.3,0,2.5,0,0,4842,30455,07_frozen_base.rst
 08,48d591d,6,signoff,105.3,0,2.8,0,0,4854,30547,08_eco.rst
