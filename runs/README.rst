@@ -25,7 +25,7 @@ check compares.
    * - cell_area_um2
      - Area of the standard cells, without the SRAMs, in square micrometres
    * - cells
-     - Standard cells, without fill and taps
+     - Cells of the netlist, the SRAMs included, without fill and taps
 
 cell_area_um2 is the sign-off command's cell_area_um2 for the rows at signoff, as ``signoff.csv`` held it at the
 run's commit. Run 01 gives the synthesis report's area less the ten SRAMs at their Liberty area (1,375.9 um2

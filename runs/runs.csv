@@ -7,3 +7,4 @@ run,commit,ways,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 06,e234de9,6,signoff,130.0,0,8.4,0,0,4969,32143,06_release_signoff.rst
 07,7667b1b,6,signoff,105.3,0,2.5,0,0,4842,30455,07_frozen_base.rst
 08,48d591d,6,signoff,105.3,0,2.8,0,0,4854,30547,08_eco.rst
+09,d3e0f06,6,signoff,105.3,0,2.5,0,0,4842,30455,09_signoff_paths.rst
