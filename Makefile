@@ -208,6 +208,50 @@ eco-source:
 	    json.dump(design, open(path, "w"), indent=2)' $(ECO_SOURCE) || { rm -rf $(ECO_SOURCE); exit 1; }; \
 	echo $$digest > $(ECO_SOURCE)/.digest; echo "eco-source: $(ECO_SOURCE) written"
 
+# Bench runs that must fail, outside CI. Each makes its own copy of the sources under NEGATIVE with eco-source, a
+# configuration with the specification's limits that names the copy's design.json, and a sign-off run of design and
+# bench. A base copy is eco-source with no patch.
+NEGATIVE ?= build/negative
+NEGATIVE_RUN = python3 tests/cases/negative_run.py
+
+.PHONY: eco-bench-on-base chain-end-reversed chain-end-reversed-base chain-end-reversed-eco
+
+# the eco revision's bench on the base's update_engine.sv: the victim test and high_fill fail, the other ten pass
+eco-bench-on-base:
+	@rm -rf $(NEGATIVE)/eco_on_base
+	@$(MAKE) --no-print-directory eco-source ECO_SOURCE=$(NEGATIVE)/eco_on_base/source
+	@cp rtl/update_engine.sv $(NEGATIVE)/eco_on_base/source/rtl/update_engine.sv
+	@$(NEGATIVE_RUN) config $(NEGATIVE)/eco_on_base/source $(NEGATIVE)/eco_on_base/signoff.toml --name $(DESIGN)-eco-on-base
+	@signoff run $(NEGATIVE)/eco_on_base/signoff.toml --only design,bench --out $(NEGATIVE)/eco_on_base/signoff \
+	    -j $(THREADS) > $(NEGATIVE)/eco_on_base/signoff.log 2>&1; grep "^SIGNOFF" $(NEGATIVE)/eco_on_base/signoff.log; \
+	    $(NEGATIVE_RUN) verdict $(NEGATIVE)/eco_on_base/signoff --fail test=chains,then=victim --fail test=high_fill || \
+	    { echo "eco-bench-on-base: the runs did not end as expected"; exit 1; }
+	@echo "eco-bench-on-base: the victim test and high_fill fail on the base RTL, the other runs pass"
+
+# the chains run of each revision, with the chain end taking the highest free slot, must fail in the three-move case
+REVERSED_RUN_base := test=chains
+REVERSED_RUN_eco := test=chains,then=victim
+
+chain-end-reversed:
+	@status=0; \
+	$(MAKE) --no-print-directory chain-end-reversed-base || status=1; \
+	$(MAKE) --no-print-directory chain-end-reversed-eco || status=1; \
+	exit $$status
+
+chain-end-reversed-base chain-end-reversed-eco: chain-end-reversed-%:
+	@rm -rf $(NEGATIVE)/reversed_$*
+	@$(MAKE) --no-print-directory eco-source ECO_SOURCE=$(NEGATIVE)/reversed_$*/source $(if $(filter base,$*),ECO_PATCHES=)
+	@patch -p1 -s -F 0 -N -r - --no-backup-if-mismatch -d $(NEGATIVE)/reversed_$*/source \
+	    < tests/cases/chain_end_highest_slot.patch
+	@$(NEGATIVE_RUN) config $(NEGATIVE)/reversed_$*/source $(NEGATIVE)/reversed_$*/signoff.toml \
+	    --name $(DESIGN)-reversed-$* --run +test=chains
+	@signoff run $(NEGATIVE)/reversed_$*/signoff.toml --only design,bench --out $(NEGATIVE)/reversed_$*/signoff \
+	    -j $(THREADS) > $(NEGATIVE)/reversed_$*/signoff.log 2>&1; grep "^SIGNOFF" $(NEGATIVE)/reversed_$*/signoff.log; \
+	    $(NEGATIVE_RUN) verdict $(NEGATIVE)/reversed_$*/signoff --fail $(REVERSED_RUN_$*) \
+	        --section chain_of_three_end_two_free || \
+	    { echo "chain-end-reversed-$*: the chains run did not fail in chain_of_three_end_two_free"; exit 1; }
+	@echo "chain-end-reversed-$*: the chains run fails in chain_of_three_end_two_free"
+
 # checks of every landing
 ci:
 	bash scripts/ci.sh

@@ -186,7 +186,7 @@
      table_ref.delete(dropped);
      drop_watch = 1'b0;
      drop_seen = 1'b0;
-@@ -2576,12 +2702,17 @@
+@@ -2695,12 +2821,17 @@
        take_snapshot(status);
        if (status != DONE)
          fail($sformatf("SNAPSHOT ended with status %b", status));
@@ -204,7 +204,7 @@
          $display("first drop after %0d learns in %0d batches, the last of %0d", learned.size(), batches, size);
          $display("FIGURE fill_at_first_drop %0.2f", 100.0 * real'(table_ref.size()) / real'(slots));
        end else if (drop_seen) begin
-@@ -2604,6 +2735,177 @@
+@@ -2723,6 +2854,177 @@
      check_counters(ALL_COUNTERS & ~(8'd1 << MOVES));
    endtask
  
@@ -382,7 +382,7 @@
    task automatic perform(input string name);
      case (name)
        "workload": run_workload();
-@@ -2619,6 +2921,7 @@
+@@ -2738,6 +3040,7 @@
        "snapshot_reset": run_snapshot_reset();
        "registers": run_registers();
        "high_fill": run_high_fill();

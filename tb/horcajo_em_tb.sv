@@ -1364,6 +1364,102 @@ module horcajo_em_tb;
     check_counters(ALL_COUNTERS);
   endtask
 
+  // A three-move chain into a bucket of way 3 whose slots 0 and 2 are free. The column's keys share their bucket in
+  // every way and fill their buckets of ways 0 to 2, so each step displaces one of them, whichever slot it takes, and
+  // that key moves on to the column's bucket of the next way.
+  task automatic chain_of_three_end_two_free();
+    logic [59:0] column [16];
+    logic [59:0] keys [$];
+    logic [59:0] offset;
+    logic [59:0] extra;
+    logic [59:0] entering;
+    logic [63:0] data;
+    int buckets [4];
+    int taken;
+
+    section("chain_of_three_end_two_free");
+    flush_table(accepted);
+    buckets[0] = 'hc3;
+    offset = share_key(1, 1) ^ cluster[1];
+    for (int i = 0; i < 16; i++)
+      column[i] = fill_key(buckets[0], i + 1) ^ offset;
+    if (bucket_of(0, column[0]) != 8'(buckets[0]))
+      fail($sformatf("bench: the column's key %h is not in bucket %0d of way 0", column[0], buckets[0]));
+    for (int way = 1; way < 4; way++) begin
+      buckets[way] = int'(bucket_of(way, column[0]));
+      if (buckets[way] == buckets[0])
+        fail($sformatf("bench: the column's bucket of way %0d is the new key's bucket %0d", way, buckets[0]));
+    end
+
+    // way 0 by the column, the new key's buckets of the other ways by keys of the same bucket in every way, then the
+    // column's buckets of ways 1 to 3
+    for (int i = 0; i < 4; i++)
+      learn(column[i], pointer_of(column[i]));
+    for (int i = 0; i < 4 * (ways - 1); i++)
+      learn(fill_key(buckets[0], 16 + i), pointer_of(fill_key(buckets[0], 16 + i)));
+    for (int i = 4; i < 16; i++)
+      learn(column[i], pointer_of(column[i]));
+    forget(column[12]);
+    forget(column[14]);
+    quiesce();
+    for (int way = 0; way < 3; way++)
+      for (int slot = 0; slot < 4; slot++)
+        expect_slot(way, buckets[way], slot, slot_of(way, column[4 * way + slot], pointer_of(column[4 * way + slot])));
+    for (int slot = 0; slot < 4; slot++) begin
+      if (slot % 2 == 1) begin
+        expect_slot(3, buckets[3], slot, slot_of(3, column[12 + slot], pointer_of(column[12 + slot])));
+      end else begin
+        read_slot(3, buckets[3], slot, data);
+        if (data[11])
+          fail($sformatf("way 3 bucket %0d slot %0d reads %h after its key was deleted", buckets[3], slot, data));
+      end
+    end
+
+    extra = fill_key(buckets[0], 8);
+    for (int i = 0; i < 16; i++)
+      if (i != 12 && i != 14)
+        keys.push_back(column[i]);
+    keys.push_back(extra);
+    learn(extra, pointer_of(extra));
+    expect_count[MOVES] += 3;
+    chain_traffic(keys);
+    quiesce();
+    look_up(keys);
+
+    // each step writes the entering key over one key of the column, which enters the next way
+    entering = extra;
+    for (int way = 0; way < 3; way++) begin
+      taken = -1;
+      for (int slot = 0; slot < 4; slot++) begin
+        read_slot(way, buckets[way], slot, data);
+        if (data == slot_of(way, entering, pointer_of(entering))) begin
+          if (taken >= 0)
+            fail($sformatf("key %h is in slots %0d and %0d of way %0d bucket %0d", entering, taken, slot, way,
+                           buckets[way]));
+          taken = slot;
+        end else if (data != slot_of(way, column[4 * way + slot], pointer_of(column[4 * way + slot]))) begin
+          fail($sformatf("way %0d bucket %0d slot %0d reads %h, expected key %h or the entering key %h", way,
+                         buckets[way], slot, data, column[4 * way + slot], entering));
+        end
+      end
+      if (taken < 0) begin
+        fail($sformatf("key %h is in no slot of way %0d bucket %0d after the chain", entering, way, buckets[way]));
+        break;
+      end
+      entering = column[4 * way + taken];
+    end
+    if (taken >= 0) begin
+      expect_slot(3, buckets[3], 0, slot_of(3, entering, pointer_of(entering)));
+      expect_slot(3, buckets[3], 1, slot_of(3, column[13], pointer_of(column[13])));
+      read_slot(3, buckets[3], 2, data);
+      if (data[11])
+        fail($sformatf("way 3 bucket %0d slot 2 reads %h, but the chain must end in the lower free slot 0", buckets[3],
+                       data));
+      expect_slot(3, buckets[3], 3, slot_of(3, column[15], pointer_of(column[15])));
+    end
+    check_counters(ALL_COUNTERS);
+  endtask
+
   task automatic run_chains();
     logic [59:0] keys [$];
     logic [59:0] moving [$];
@@ -1490,6 +1586,7 @@ module horcajo_em_tb;
     end
 
     chain_end_two_free();
+    chain_of_three_end_two_free();
   endtask
 
   task automatic run_flush();
