@@ -294,7 +294,7 @@ FLUSH, SNAPSHOT, SW_GO and READ_GO each start one request toward the core. Writi
    * - SW_GO
      - The request (SW_KEY, SW_REQUEST) has been written into the queue. It is applied in queue order like a port request, and learn enable does not hold it back.
    * - READ_GO
-     - The slot at READ_SELECT has been read into READ_DATA_LO and READ_DATA_HI. The read waits until the engine is idle (no request, chain, pending write or sweep in progress), and is served before the next queued request. A way number of WAYS or more reads as 0.
+     - The slot at READ_SELECT has been read into READ_DATA_LO and READ_DATA_HI. A read of a way below WAYS waits until the engine is idle (no request, chain, pending write or sweep in progress), and is served before the next queued request. A way number of WAYS or more reads as 0. Such a read does not reach the engine and completes without waiting for it, also while a sweep or a chain is in progress.
 
 A request completes with error, not done, when the core is reset while it is open, or when it is started while STATUS.core_reset is 1. After an error, the request may or may not have taken effect. A SNAPSHOT that ends with error leaves the registers at 0x02 and 0x08 to 0x12 undefined until the next SNAPSHOT completes with done.
 

@@ -203,7 +203,7 @@ After a core reset, and on a flush, the engine writes zeros to row r of every SR
 Read window
 ~~~~~~~~~~~
 
-A read is served only by an idle engine, so it cannot use a row register that a pending write still needs. It reads both SRAMs of the selected bank in a granted edge, captures the bank's row register and returns the selected slot.
+A read is served only by an idle engine, so it cannot use a row register that a pending write still needs. It reads both SRAMs of the selected bank in a granted edge, captures the bank's row register and returns the selected slot. A read of a way number of WAYS or more is answered with 0 by the request logic of the core and never reaches the engine.
 
 Management ring and registers
 -----------------------------

@@ -2290,6 +2290,28 @@ module horcajo_em_tb;
         if (way < ways && !data[11])
           fail($sformatf("way %0d bucket 5a slot %0d reads %h, a free slot, with the bucket full", way, slot, data));
       end
+
+    // a way beyond the last never reaches the engine, so a sweep does not hold its read back
+    section("read_beyond_last_way_during_sweep");
+    for (int way = ways; way < 8; way++) begin
+      engine_pause++;
+      model_flush(accepted);
+      ring_write(FLUSH, 32'd1);
+      wait_sweep();
+      ring_write(READ_SELECT, {13'd0, 3'(way), 8'h5a, 6'd0, 2'd1});
+      ring_write(READ_GO, 32'd1);
+      wait_request(READ_GO, 2000, status);
+      ring_read(FLUSH, word);
+      if (status != DONE || !word[0])
+        fail($sformatf("READ_GO of way %0d ended with status %b and FLUSH status %b, expected done during the sweep",
+                       way, status, word[2:0]));
+      wait_request(FLUSH, 2000, status);
+      if (status != DONE)
+        fail($sformatf("FLUSH ended with status %b", status));
+      fading.delete();
+      engine_pause--;
+    end
+    quiesce();
   endtask
 
   task automatic run_queue_full();
