@@ -308,8 +308,10 @@ SLVT_SHARE = $(call own_check,$(OWN_CHECKS),slvt_share.py) $(BUILD)/final.v
 OUTLINE = $(call own_check,$(OWN_CHECKS),outline.py) $(if $(filter eco,$(REVISION)),$(BASE_BUILD),$(BUILD))/pdn.def
 GRID_FROZEN = $(call own_check,$(OWN_CHECKS),grid_frozen.py) $(BASE_BUILD)/final.def $(BUILD)/final.def
 IDLE_POWER = $(call own_check,$(OWN_CHECKS),idle_power.py) $(BUILD)/final.v $(BUILD)/views/$(DESIGN).spef
+HANDSHAKE_RULES = $(call own_check,$(OWN_CHECKS),handshake_rules.py) $(DESIGN_JSON)
 
-.PHONY: xcheck scan-shift slvt-share outline idle-power own-checks check-faults grid-frozen-fault
+.PHONY: xcheck scan-shift slvt-share outline idle-power handshake-rules own-checks check-faults grid-frozen-fault \
+    handshake-rules-fault
 
 xcheck: finish
 	@$(XCHECK)
@@ -326,6 +328,10 @@ outline: pdn
 idle-power: views
 	@$(IDLE_POWER)
 
+# RTL only, so it needs no layout and runs on every landing as well
+handshake-rules:
+	@$(HANDSHAKE_RULES)
+
 own-checks: views
 	@status=0; \
 	$(XCHECK) || status=1; \
@@ -333,6 +339,7 @@ own-checks: views
 	$(SLVT_SHARE) || status=1; \
 	$(OUTLINE) || status=1; \
 	$(IDLE_POWER) || status=1; \
+	$(HANDSHAKE_RULES) || status=1; \
 	$(if $(filter eco,$(REVISION)),$(GRID_FROZEN) || status=1;) \
 	exit $$status
 
@@ -351,6 +358,18 @@ grid-frozen-fault:
 	@mkdir -p $(FAULTS)
 	@python3 tests/cases/plant_grid_fault.py $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def
 	$(call planted,grid_frozen,$(call own_check,$(FAULTS),grid_frozen.py) $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def,grid_frozen.py)
+
+# The handshake rules must fail on each copy of the RTL with one of the four handshake faults of tests/cases in it.
+HANDSHAKE_FAULTS := ack_without_request stale_ack_ignored request_late confirm_too_early
+
+handshake-rules-fault: $(addprefix handshake-rules-fault-,$(HANDSHAKE_FAULTS))
+	@echo "handshake-rules-fault: the rules failed on every planted fault"
+
+handshake-rules-fault-%: RTL_FILES := $(addprefix $(FAULTS)/handshake/,$(RTL_FILES))
+handshake-rules-fault-%:
+	@rm -rf $(FAULTS)/handshake && mkdir -p $(FAULTS)/handshake && cp -r rtl $(FAULTS)/handshake/
+	@patch -p1 -s -F 0 -N -r - --no-backup-if-mismatch -d $(FAULTS)/handshake < tests/cases/handshake_$*.patch
+	$(call planted,handshake_rules,$(call own_check,$(FAULTS),handshake_rules.py) $(DESIGN_JSON),handshake_rules.py)
 
 check-faults: views
 	@mkdir -p $(FAULTS)

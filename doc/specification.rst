@@ -216,6 +216,27 @@ The ring node registers each frame once. The register map and the request outcom
 - Counters count in the core. A snapshot copies them, with the queue level, drop_seen and the last dropped entry, into one holding register in a single cycle. The holding register and the read data cross as qualified buses, copied by the management side when its synchronized acknowledge rises.
 - A core reset sets a flag that the core holds until the management side has seen it and answered with reset_clear. While the flag is set, the core starts no request. The management side completes every open request with error when it sees the flag, and sets done only if the synchronized flag is still clear three mgmt_clk cycles after it copied an answer. A core reset that could have torn an answer is therefore reported as an error, however short it is.
 
+Request handshake
+~~~~~~~~~~~~~~~~~
+
+The four requests follow the same rules. A cycle is one of the clock of the side named, and the request and the acknowledge are the levels that this side sees through its synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Rule
+   * - Management
+     - A request rises only at an edge before which its acknowledge was low in each of the two cycles before, both out of management reset, and the core reset flag was clear in the last of them.
+   * - Management
+     - A request that is open and has not yet seen its acknowledge rises at the first edge that the rule above allows, counted from the edge that takes the go write.
+   * - Core
+     - Work on a copy starts only if the request stayed high in the cycle of the copy and in the three cycles after it. A request that falls within these cycles is dropped without work and without an acknowledge.
+   * - Core
+     - An acknowledge rises only if its request has stayed high from the cycle of the copy to the cycle before the acknowledge.
+
+In normal operation the acknowledge of a request falls within the three cycles after its answer is copied, while the management side waits for the core reset flag, so the next request finds it low for two cycles and rises at the edge that takes its go write. After a management reset the acknowledge that the management side sees may still belong to a request that the reset cut. The management side therefore takes the acknowledge as high until it has seen it low once, and a request started in the first cycle after the reset rises one edge later. The core's three cycles of confirmation keep it from acting on a level that a short management reset withdrew, whose data the reset may already have cleared.
+
 Clocks, resets and modes
 ------------------------
 

@@ -32,14 +32,16 @@ signoff_step() {
     ! grep -q "^FAIL " $log
 }
 
-# the eco revision's bench, on its patched copy of the sources
+# the eco revision's bench and handshake rules, on its patched copy of the sources
 eco_bench() {
     make eco-source || return 1
-    signoff_step build/ci/signoff_eco_bench.out -D variant=eco --only lock,design,bench --out build/signoff_ci_eco -j $THREADS
+    signoff_step build/ci/signoff_eco_bench.out -D variant=eco --only lock,design,bench --out build/signoff_ci_eco -j $THREADS || return 1
+    make handshake-rules REVISION=eco BUILD=build/eco THREADS=$THREADS
 }
 
 step signoff_function signoff_step build/ci/signoff_function.out --only lock,design,bench,mutants,coverage --out build/signoff_ci -j $THREADS
 step signoff_eco_bench eco_bench
+step handshake_rules make handshake-rules handshake-rules-fault THREADS=$THREADS
 step flow make ci-flow THREADS=$THREADS
 step floorplan_fault make check-floorplan-fault THREADS=$THREADS
 step equivalence make equivalence THREADS=$THREADS

@@ -14,6 +14,10 @@ module horcajo_em_tb;
   // cycle) is about 45.
   localparam int CREDIT = 80;
 
+  // rounds of flush_end_at_mgmt_reset, and the management cycles from a round's start to its reset
+  localparam int FLUSH_ROUNDS = 24;
+  localparam int FLUSH_RESET_DELAY = 33;
+
   // register map
   localparam logic [7:0] ID = 8'h00;
   localparam logic [7:0] CONTROL = 8'h01;
@@ -2000,6 +2004,56 @@ module horcajo_em_tb;
     look_up(keys);
     flush_table(accepted);
     look_up(keys);
+    check_counters(ALL_COUNTERS);
+
+    // a request started by the first frame after a management reset, with the software window at its reset values
+    section("software_go_after_mgmt_reset");
+    @(posedge mgmt_clk);
+    mgmt_assert_request = 1'b1;
+    mgmt_cycles(3);
+    mgmt_release_request = 1'b1;
+    @(posedge mgmt_clk);
+    rise = mgmt_rise;
+    while (mgmt_cycle < rise + 3)
+      @(posedge mgmt_clk);
+    software_waiting.push_back({1'b0, 60'd0, 11'd0});
+    software_zeros++;
+    ring_access(1'b1, SW_GO, 32'd1, data, lost);
+    if (lost)
+      fail("the SW_GO write in the first cycle after the management reset was dropped");
+    software_finish(DONE);
+    quiesce();
+    look_up('{60'd0});
+    check_counters(ALL_COUNTERS);
+
+    // Flushes whose sweep ends around the cycle in which the core sees their request fall at a management reset. A
+    // learn holds the engine until the keys stop, one cycle later in each round, so the end of the sweep passes the
+    // fixed time of the reset one cycle at a time.
+    for (int round = 0; round < FLUSH_ROUNDS; round++) begin
+      longint start;
+      section($sformatf("flush_end_at_mgmt_reset_%0d", round));
+      key_rate = 100;
+      learn(random_key(), random_pointer());
+      wait_taken();
+      engine_pause++;
+      model_flush(accepted);
+      ring_write(FLUSH, 32'd1);
+      mgmt_cycles(4);
+      start = mgmt_cycle;
+      cycles(round);
+      key_rate = 0;
+      while (mgmt_cycle < start + FLUSH_RESET_DELAY)
+        @(posedge mgmt_clk);
+      mgmt_assert_request = 1'b1;
+      mgmt_cycles(3);
+      mgmt_release_request = 1'b1;
+      mgmt_cycles(6);
+      cycles(300);
+      fading.delete();
+      engine_pause--;
+      quiesce();
+    end
+    look_up('{60'd0});
     check_counters(ALL_COUNTERS);
   endtask
 
