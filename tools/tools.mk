@@ -10,6 +10,10 @@ LAYOUT = BUILD_DIR=$(BUILD) LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit -no_init -
 EQUIVALENCE = DESIGN_TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(BUILD)/synth NETLIST=$(BUILD)/scan_stitch.v \
               EQUIV_DIR=$(BUILD)/equivalence THREADS=$(THREADS) tclsh tools/equivalence.tcl
 
+# equivalence from reset of the RTL and a mutated copy: gatesyn ref and eqcheck
+MUTANT_PROOF = DESIGN_TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" PROOF_DIR=$(PROOF_DIR) PROOF_SECONDS=$(PROOF_SECONDS) \
+               THREADS=$(THREADS) tclsh tools/mutant_proof.tcl
+
 # simulation: poppy, for the testbench targets that the bench adds
 SIMULATOR = poppy
 
