@@ -296,6 +296,19 @@ equivalence: scan_stitch
 	@mkdir -p $(BUILD)/equivalence $(LOGS)
 	@$(EQUIVALENCE) > $(LOGS)/equivalence.log 2>&1; status=$$?; tail -3 $(LOGS)/equivalence.log; exit $$status
 
+# Equivalence from reset of the RTL and a copy with MUTANT_PATCH applied, outside CI. It passes only on a proof.
+MUTANT_PATCH ?= tests/cases/step_end_mutant.patch
+PROOF_DIR ?= build/mutant_proof
+PROOF_SECONDS ?= 3600
+
+.PHONY: mutant-proof
+mutant-proof:
+	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR)/golden/rtl $(PROOF_DIR)/mutant/rtl
+	@cp $(RTL_FILES) $(PROOF_DIR)/golden/rtl/
+	@cp $(RTL_FILES) $(PROOF_DIR)/mutant/rtl/
+	@patch -p1 -s -F 0 -N -r - --no-backup-if-mismatch -d $(PROOF_DIR)/mutant < $(MUTANT_PATCH)
+	@$(MUTANT_PROOF) > $(PROOF_DIR)/proof.log 2>&1; status=$$?; tail -3 $(PROOF_DIR)/proof.log; exit $$status
+
 # own checks of the targets that sign-off does not measure, each ending on a line CHECK NAME PASS|FAIL
 OWN_CHECKS := $(BUILD)/own_checks
 FAULTS := $(BUILD)/faults
