@@ -119,7 +119,7 @@ The functional ECO's victim choice (a two-bit pointer per way) changes the archi
      - A chain step finds two free slots in its bucket. Neither document said which one it writes, so the eco rule predicted the slot index of each later eviction but not the resident that it moves.
      - medium
      - Both documents name the slot: the lowest-numbered free slot, as the RTL writes in both revisions.
-     - Model test test_chain_end_takes_lowest_free_slot, with both rules, in which the chain ends in a bucket whose slots 1 and 3 are free. test=chains (chain_end_two_free) in both revisions, where a chain of one move ends in a bucket of way 1 whose slots 1 and 3 are free, and the read window must show the displaced resident in slot 1 and slot 3 still free.
+     - Model test test_chain_end_takes_lowest_free_slot, with both rules, in which the chain ends in a bucket whose slots 1 and 3 are free. test=chains (chain_end_two_free) in both revisions, where a chain of one move ends in a bucket of way 1 whose slots 1 and 3 are free, and the read window must show the displaced resident in slot 1 and slot 3 still free, and chain_of_three_end_two_free, where a chain of three moves ends in a bucket of way 3 whose slots 0 and 2 are free. Both fail on a copy whose chain end takes the highest free slot (``make chain-end-reversed``).
    * - E2
      - After a drop, "its place and pointer are kept" could name the way that displaced the entry (w) or the way whose full bucket refused it (w+1).
      - low

@@ -1,5 +1,36 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 keeps both layouts of release 1.0 and changes only the testbench, the checks around it, the documents and the records. ``make signoff`` from an empty build folder at commit 5366ac8 rebuilt both revisions with the RTL, constraints and flow scripts of release 1.0 and gave SIGNOFF PASS (--release) for the base and the eco revision, with every own check passing (runs/ record 10). Both revisions are signed off at 5366ac8. The later commits of the release add the equivalence proof target for mutants, which is outside CI and gave no proof, and change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - A read of a way beyond the last is stated to complete without waiting for the engine, and the windows run reads ways 6 and 7 during a sweep. The mutant of the read range check (way bit 1 stuck at 0) is caught in both revisions.
+     - ``doc/interface.rst``, test=windows
+   * - The request handshake's rules are stated, and the own check ``handshake_rules`` runs every bench run on the RTL with them bound in. It fails on each of the four handshake faults of ``tests/cases``, which are the four surviving mutants of request_sender and request_receiver applied to every instance. Two mgmt_reset sections give those faults a stimulus.
+     - ``doc/specification.rst`` (Request handshake), ``make handshake-rules``, ``make handshake-rules-fault``
+   * - A chain of three moves ends in a bucket of way 3 with two free slots, in both revisions, and fails on copies whose chain end takes the highest free slot.
+     - test=chains, ``make chain-end-reversed``
+   * - The eco bench's failure on the base RTL is a make target.
+     - ``make eco-bench-on-base``
+   * - The worst setup, relocation-loop and hold paths of both layouts are quoted with their clock latencies.
+     - runs/ record 09
+   * - The runs table has one area definition, the standard cells without the SRAMs.
+     - ``runs/README.rst``
+
+What the release does not settle:
+
+- The sign-off mutants check still counts five survivors in both revisions, two of the 30 mutants over all modules and three of the 20 in control logic (28 of 30 and 17 of 20 caught). Four are the handshake mutants, which break a stated rule but change no port. The check simulates a flattened copy without assertions, and its design check refuses a bind in the bench, so the rules cannot take part in it, and the own check stands in. The fifth, ``phase == STEP`` stuck at 1 at the step's end, changes no output from reset on by the reasoning in ``doc/verification.rst``, but the equivalence checker gave no answer, so it stays a survivor without a proof.
+- The other items that release 1.0 leaves open, listed below, are unchanged.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of horcajo-em delivers two revisions of the block ``horcajo_em``. ``make signoff`` built both and the sign-off command, run with ``--release``, signed off the base at commit 7667b1b and the eco revision at commit 48d591d. Later commits change documents and records, and add a pin check to the ECO script that leaves the eco revision's layout the same (runs/ record 08).
 

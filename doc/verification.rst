@@ -18,17 +18,17 @@ Each run is selected by ``+test=NAME`` and ends with BENCH PASS or BENCH FAIL. A
    * - update
      - learn, hit, refresh, delete, delete miss, the same key twice in the queue, two keys in one SRAM word
    * - chains
-     - chains of several lengths and 16-move chains that end in a drop, with every moving key looked up around each step, also under random key traffic, and a chain that ends in a bucket with two free slots
+     - chains of several lengths and 16-move chains that end in a drop, with every moving key looked up around each step, also under random key traffic, and chains of one and three moves that end in a bucket with two free slots
    * - flush
      - a flush in the middle of a chain and right after a learn, and a sweep of a full table
    * - core_reset
      - a core reset alone in mid-traffic, a key and a learn in the first cycle after it, counters after it, management requests open across it
    * - mgmt_reset
-     - a management reset alone in mid-traffic, a ring frame in the first cycle after it, a reset just after a software learn with the queue full, a flush open across it
+     - a management reset alone in mid-traffic, a ring frame in the first cycle after it, a reset just after a software learn with the queue full, a flush open across it, SW_GO as the first frame after a reset, and 24 flushes whose sweep ends around a reset
    * - enables
      - lookup enable off, learn enable off
    * - windows
-     - software learn and delete, writes to a busy window, software and port order, read window, reads beyond the last way, a read during a chain and during a sweep
+     - software learn and delete, writes to a busy window, software and port order, read window, reads beyond the last way, also while a flush sweeps, a read during a chain and during a sweep
    * - gate, then queue_full
      - a learn in the cycle right after a lookup of another resident (probe into stage K), then the number of requests taken with no empty cycle and the drain
    * - high_fill
@@ -64,16 +64,41 @@ The base figure comes from ``signoff run signoff/horcajo_em.toml --only lock,des
 Chain end with two free slots
 -----------------------------
 
-The chains run ends with the section chain_end_two_free, in which a chain of one move ends in a bucket of way 1 whose slots 1 and 3 are free. The four residents of the new key's bucket in way 0 share their bucket in every way, and in way 1 that bucket is not the new key's. Each of them is a key with the same bucket in every way, XORed with the difference between a share-1 key and a cluster key. Whichever resident the chain displaces therefore ends in the same bucket, so the case needs no knowledge of the victim choice and holds for both revisions.
+The chains run ends with two sections in which a chain ends in a bucket with two free slots. The keys that each chain moves belong to a column, a set of keys that share their bucket in every way, each being a key with the same bucket in every way XORed with the difference between a share-1 key and a cluster key. That difference is 0 in way 0 and not 0 in every other way, so a column's bucket is the new key's in way 0 and differs from it in the other ways. Whichever key of a full column bucket a step displaces, it moves to the column's bucket in the next way, so neither section needs knowledge of the victim choice, and both hold for both revisions.
 
-The bench learns the four residents, then keys of the same bucket in every way for ways 1 to WAYS - 1, then four keys for the bucket of way 1, and deletes the second and fourth of these. Before the chain it reads both buckets through the read window: way 0 with its four residents in slots 0 to 3 in learning order, and way 1 with slots 0 and 2 taken and slots 1 and 3 free. After the chain the new key must stand in exactly one slot of way 0, where one of the residents stood, that resident must stand in slot 1 of way 1, and slot 3 must still be free. MOVES must have advanced by one, and every key of the case is looked up during and after the chain.
+In chain_end_two_free, a chain of one move ends in a bucket of way 1 whose slots 1 and 3 are free. The bench learns four keys of the column, then keys of the same bucket in every way for ways 1 to WAYS - 1, then four more keys of the column for the bucket of way 1, and deletes the second and fourth of these. Before the chain it reads both buckets through the read window: way 0 with its four residents in slots 0 to 3 in learning order, and way 1 with slots 0 and 2 taken and slots 1 and 3 free. After the chain the new key must stand in exactly one slot of way 0, where one of the residents stood, that resident must stand in slot 1 of way 1, and slot 3 must still be free. MOVES must have advanced by one.
 
-The section was seen to fail on a copy of the RTL in which the chain end takes the highest free slot instead of the lowest (the slot loop of ``chain_free_slot`` in ``update_engine.sv`` reversed). Its chains run, alone in a configuration in the build folder, then ended with BENCH FAIL and these two errors only:
+In chain_of_three_end_two_free, a chain of three moves ends in a bucket of way 3 whose slots 0 and 2 are free. Its column is made with another share-1 key and cluster key. The bench learns four keys of the column, the keys that fill the new key's bucket in ways 1 to WAYS - 1, and then twelve more keys of the column, which fill the column's buckets of ways 1, 2 and 3 in learning order, and deletes the keys in slots 0 and 2 of way 3. Before the chain the read window must show the buckets of ways 0 to 2 full in learning order and the bucket of way 3 with slots 1 and 3 taken and slots 0 and 2 free. After the chain each bucket of ways 0 to 2 must hold the key that entered it in exactly one slot (the new key in way 0, and in each later way the key displaced from the way before), with its other three slots unchanged. The key displaced from way 2 must stand in slot 0 of way 3, slot 2 must still be free, and MOVES must have advanced by three.
+
+In both sections every key of the case is looked up during and after the chain.
+
+With both sections the simulator's wall time of the chains run was 0.47 s in the base revision, and that of the chains and victim run 0.69 s in the eco revision. The twelve runs took 8.4 s together in the base revision and 8.0 s in the eco revision, against 40 s. The base figures come from ``signoff run signoff/horcajo_em.toml --only lock,design,bench -j 3``, and the eco figures from ``signoff run signoff/horcajo_em.toml -D variant=eco --only design,bench,mutants,coverage -j 3`` after ``make eco-source``.
+
+Both sections fail on copies of the RTL of either revision in which the chain end takes the highest free slot instead of the lowest. ``tests/cases/chain_end_highest_slot.patch`` reverses the slot loop of ``chain_free_slot`` in ``update_engine.sv``. ``make chain-end-reversed`` copies the sources of each revision into a folder of its own under ``NEGATIVE`` (``build/negative`` by default) with ``make eco-source ECO_SOURCE=FOLDER``, the base with no patch and the eco revision with its own patches, applies the reversing patch and writes a configuration that includes the specification's limits and names the copy's design.json and the SRAM model. It then runs the chains run alone (in the eco revision with the victim test after it) with ``signoff run CONFIG --only design,bench``, and fails unless that run fails with errors in chain_of_three_end_two_free. It is not part of CI. ``make chain-end-reversed NEGATIVE=FOLDER THREADS=3`` passed at commit c3f1de2, and the run of each revision ended with BENCH FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision and run
+     - Errors
+     - Errors by section
+   * - base, test=chains
+     - 4
+     - chain_end_two_free 2, chain_of_three_end_two_free 2
+   * - eco, test=chains, then victim
+     - 20
+     - chain_end_two_free 2, chain_of_three_end_two_free 2, skip_of_the_slot_filled 3, pointers_after_flush 10, core_reset_in_chain 3
+
+The errors of the two sections were, in the base revision:
 
 ::
 
    way 1 bucket 209 slot 1 reads be049070093fd367, expected cbbf1b2681e65f2b
    way 1 bucket 209 slot 3 reads cbbf1b2681e65f2b, but the chain must end in the lower free slot 1
+   way 3 bucket 247 slot 0 reads b616061b703593fd, expected 6c1b364e06b48af2
+   way 3 bucket 247 slot 2 reads 6c1b364e06b48af2, but the chain must end in the lower free slot 0
+
+The eco revision gave the same four messages, except that chain_end_two_free displaced another resident, so the first two show ac959a7fcc42afba where the base shows cbbf1b2681e65f2b. Its victim test failed as well, because each short chain there ends in an empty bucket of way 2, where the placement model expects slot 0.
 
 Eco revision
 ------------
@@ -110,7 +135,9 @@ The skip in way 0 was seen to be checked on a copy of the eco revision's RTL in 
 Eco bench on the base RTL
 -------------------------
 
-To see that the checks of the eco revision fail where the victim choice is the base revision's, the eco revision's sources (``make eco-source``) were copied with ``rtl/update_engine.sv`` replaced by the base revision's file, and the copy's design.json was pointed at it. A configuration in the build folder, kept out of the repository, includes the specification's limits file, names that design.json and the SRAM model, and was run with ``signoff run CONFIG --only design,bench``. It is not part of CI.
+The checks of the eco revision must fail where the victim choice is the base revision's. ``make eco-bench-on-base`` makes the eco revision's sources with ``make eco-source`` in a folder of its own under ``NEGATIVE`` (``build/negative`` by default), replaces the copy's ``rtl/update_engine.sv`` by the base revision's file, and writes a configuration beside it that includes the specification's limits and names the copy's design.json and the SRAM model. ``tests/cases/negative_run.py`` writes the configuration and judges the report. The target runs ``signoff run CONFIG --only design,bench`` and passes only when the design check passes, the chains and victim run and the high_fill run fail, and the other ten runs pass. It is not part of CI.
+
+``make eco-bench-on-base NEGATIVE=FOLDER THREADS=3`` passed at commit c3f1de2. The sign-off run ended with SIGNOFF FAIL, the design check passing and the bench failing, and the target printed these outcomes:
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +146,7 @@ To see that the checks of the eco revision fail where the victim choice is the b
      - Outcome
      - First message
    * - test=chains, then victim
-     - BENCH FAIL, 160 errors
+     - BENCH FAIL, 156 errors
      - ``way 1 bucket 65 slot 1 reads c23cee218bae1f0d, the victim pointers place key f89f4a32308e406 there``, in skip_of_the_slot_filled
    * - test=high_fill
      - BENCH FAIL, 2 errors
@@ -128,7 +155,7 @@ To see that the checks of the eco revision fail where the victim choice is the b
      - BENCH PASS
      -
 
-The chains part of the first run passed, chain_end_two_free included, and so did pointers_after_core_reset, which fills the cluster without a chain. The errors start at the first chain of skip_of_the_slot_filled, where the base revision's counter takes slot 0 of way 1. The bench prints its first 40 errors only, so the same run was repeated from a copy of the bench that prints them all, which gave the errors of each section:
+The chains part of the first run passed, both chain-end sections included, and so did pointers_after_core_reset, which fills the cluster without a chain. The errors start at the first chain of skip_of_the_slot_filled, where the base revision's counter takes slot 0 of way 1. The base revision's counter advances in every cycle, so the number of errors changes with the length of the runs before the victim test. The bench prints its first 40 errors only, so the same run was repeated by hand from the target's copy, with a bench that prints every error, which gave the errors of each section:
 
 .. list-table::
    :header-rows: 1
@@ -140,19 +167,55 @@ The chains part of the first run passed, chain_end_two_free included, and so did
    * - skip_of_the_slot_filled
      - 15
    * - pointers_after_flush
-     - 46
+     - 44
    * - pointers_of_every_way
-     - 84
+     - 82
    * - core_reset_in_chain
      - 15
 
 In high_fill the base revision dropped its first entry after 5,665 learns, at a fill where the eco revision's pointers give no drop yet.
 
+Handshake rules
+---------------
+
+``tb/horcajo_em_handshake_rules.sv`` checks the four rules of the request handshake that the specification gives (Request handshake). Its checker modules are bound to request_sender and request_receiver, so every instance of the four requests carries them, and a broken rule prints an error. The sign-off command's design check refuses a bind in the bench, so the file is not among the bench files in design.json and the sign-off runs do not carry it. The own check ``handshake_rules`` (``make handshake-rules``) runs each of the twelve runs in the four-state simulator with the RTL, the kit's cell models, the SRAM model, the bench files of the revision's design.json and the rules file, and passes only when every run ends with BENCH PASS and exit 0. CI runs it for both revisions, and ``make signoff`` among each revision's own checks.
+
+On a netlist the binds find no target. The bench with the rules file was built in Verilator on the synthesized netlist, flattened, with cell models from the kit's Liberty, as the sign-off gatesim check builds it. The model held no checker instance, and all twelve runs passed from a random start (``+verilator+rand+reset+2``).
+
+Two sections at the end of the mgmt_reset run give the handshake a stimulus that the other runs lack. In software_go_after_mgmt_reset the first frame after a management reset writes SW_GO with the software window at its reset values, a learn of key 0. In flush_end_at_mgmt_reset, 24 flushes are each held behind a learn until the keys stop, one clk cycle later in each round, and a management reset comes 33 mgmt_clk cycles after each round's start. The end of the sweep therefore passes the cycle in which the core sees the flush request fall, from 8 cycles before it in round 0 to 15 after it in round 23, and meets it in round 9 (measured on the base revision). Neither section changes what the ports show when a rule breaks, so they are checked by the rules and by the interface's outcomes (the software learn's done, key 0 resident, counters and lookups).
+
+Each surviving handshake mutant of the sign-off draw was applied by hand to a copy of the RTL, in its own instance only, and run through the twelve runs of each revision with the two sections and the rules. Each broke its rule, with the same runs and first messages in both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Rule that fails
+     - Failing runs
+     - First message
+   * - request_receiver (flush): request stuck at 1 in the acknowledge
+     - an acknowledge rises only if its request has stayed high since the copy
+     - test=mgmt_reset, in flush_end_at_mgmt_reset_9
+     - ``acknowledge rose for a request that fell after its copy``
+   * - request_sender (software learn): stale-acknowledge flag stuck at 0
+     - a request rises only after its acknowledge was low in the two cycles before
+     - test=mgmt_reset, in software_go_after_mgmt_reset
+     - ``request rose without its acknowledge low in the two cycles before, or with the core reset flag set``
+   * - request_sender (snapshot): ``!core_reset_seen`` stuck at 0
+     - a request rises at the first edge that its acknowledge allows
+     - all twelve, at their first snapshot
+     - ``request held back although its acknowledge was low in the two cycles before``
+   * - request_receiver (read window): confirm count compare inverted
+     - work on a copy starts only after three cycles of confirmation
+     - chains, flush, core_reset, windows and registers, at their first read
+     - ``work started after 2 cycles of the request high from its copy, not 4``
+
+``make handshake-rules-fault`` repeats this from the repository with the four changes as patches in ``tests/cases`` (``handshake_*.patch``), each applied to the module and so to every instance of it, and fails unless the check fails on each and reports a missing input as unable to run. In CI the check failed on all four, with 11 of 12 runs passing for the acknowledge and stale-acknowledge faults (test=mgmt_reset failing) and none of the 12 for the late request and early confirmation.
 
 Sign-off function checks
 ------------------------
 
-Both revisions were run through the sign-off command's function checks with the bench described here. The base revision's figures come from ``signoff run signoff/horcajo_em.toml --only lock,design,bench,mutants,coverage -j 4``, and the eco revision's from the same command with ``-D variant=eco`` after ``make eco-source``. Both runs ended with SIGNOFF PARTIAL, every check that they ran having passed. The simulator's wall times of the twelve runs add up to 8.7 s in the base revision and 8.3 s in the eco revision, the longest being high_fill at 5.6 s and 5.3 s, against 40 s for all runs.
+The figures below come from the whole sign-off run of each revision in ``make signoff`` at commit 5366ac8 (runs/ record 10), and the wall times from CI at the same commit (``signoff run signoff/horcajo_em.toml --only lock,design,bench,mutants,coverage``, and ``--only lock,design,bench`` with ``-D variant=eco``). The simulator's wall times of the twelve runs add up to 8.9 s in both revisions, the longest being high_fill at 5.3 s (base) and 4.7 s (eco), against 40 s for all runs.
 
 .. list-table::
    :header-rows: 1
@@ -166,20 +229,20 @@ Both revisions were run through the sign-off command's function checks with the 
      - 12 of 12
      - every run
    * - mutants caught, all modules
-     - 27 of 30
-     - 27 of 30
+     - 28 of 30
+     - 28 of 30
      - 26 of 30
    * - mutants caught, control logic
      - 17 of 20
      - 17 of 20
      - 14 of 20
    * - lines reached
-     - 99.61% (511 of 513)
-     - 99.62% (526 of 528)
+     - 100% (513 of 513)
+     - 100% (528 of 528)
      - 90%
    * - branches reached
-     - 99.53% (210 of 211)
-     - 99.54% (216 of 217)
+     - 100% (211 of 211)
+     - 100% (217 of 217)
      - 90%
    * - bench_lookup_mpps
      - 937.2
@@ -190,29 +253,62 @@ Both revisions were run through the sign-off command's function checks with the 
      - 91.73
      -
 
-In both revisions the report gives "27 of 30 caught (1 others proved equivalent, 1 set aside)" over all modules and "17 of 20 caught (3 others proved equivalent)" in control logic, and notes 20 mutants (21 in the eco revision) set aside and redrawn because each changes only the SRAMs' idle pins, unused reads or the order of words, or scan mode. One mutant of the eco revision fell in the ECO's new logic, a bit of the pointer's increment in ``update_engine.sv`` inverted, and test=chains,then=victim caught it. The line and branch left unreached in both revisions are those of request_sender that raise a request which had to wait at its start for the previous acknowledge to fall. The management side's timing in these runs never starts a request that early.
+In both revisions the report gives "28 of 30 caught (1 others proved equivalent, 1 set aside)" over all modules and "17 of 20 caught (3 others proved equivalent)" in control logic, and notes 20 mutants (21 in the eco revision) set aside and redrawn because each changes only the SRAMs' idle pins, unused reads or the order of words, or scan mode. One mutant of the eco revision fell in the ECO's new logic, a bit of the pointer's increment in ``update_engine.sv`` inverted, and test=chains,then=victim caught it. The line and branch of request_sender that raise a request which had to wait at its start for the previous acknowledge to fall, unreached in release 1.0, are now reached by software_go_after_mgmt_reset.
 
-Six mutants survived, the same six in both revisions. The change of each either does not show at the ports or changes only what the interface leaves free, so no test at the ports can catch it, and none was written:
+Of the six mutants that survived in release 1.0, the read-range mutant is now caught by test=windows. Five survive in both revisions, each with a rule or a reason:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run fails
-   * - request_receiver: flush request stuck at 1 in the acknowledge
-     - the extra acknowledge pulse can occur only while the management side is in reset, which never sees it
-   * - core_requests: way bit 1 stuck at 0 in the read range check
-     - a read of way 6 or 7 still returns 0, only after waiting for an idle engine, which the interface allows
-   * - request_sender: stale-acknowledge flag stuck at 0
-     - the next request rises one management cycle earlier, after the acknowledge has already been seen low
+     - Why no run fails, and what stands in
+   * - request_receiver (flush): request stuck at 1 in the acknowledge
+     - an extra acknowledge pulse, only for a flush that ends in the cycle in which the core sees its request fall at a management reset, which the management side does not take; the handshake rules catch it
+   * - request_sender (software learn): stale-acknowledge flag stuck at 0
+     - a request started in the first cycle after a management reset rises one mgmt_clk cycle earlier; the handshake rules catch it
    * - update_engine: ``phase == STEP`` stuck at 1 in the step's end
-     - outside STEP the term reaches only the clear of flight_valid, which is 1 only in ADVANCE, where the row register still holds a full row
-   * - request_sender: snapshot request raised despite the core-reset flag
-     - the capture happens one cycle later, which the interface does not fix
-   * - request_receiver: confirm count compare inverted on the read window
-     - a read withdrawn by a management reset is performed without an answer, which changes nothing at the ports
+     - outside STEP the term reaches only the clear of flight_valid, which is 1 only in ADVANCE, where the row register still holds a full row, so it changes nothing from reset on; its proof gave no answer (see Step end)
+   * - request_sender (snapshot): ``!core_reset_seen`` stuck at 0 at the request's start
+     - the request rises one mgmt_clk cycle after the edge that takes its go write, so the capture happens later, which the interface does not fix; the handshake rules catch it
+   * - request_receiver (read window): confirm count compare inverted
+     - the core starts every read after one cycle of confirmation instead of three, a timing that the interface does not fix; the handshake rules catch it
 
-The reasons come from reading the RTL, and each mutant was also applied by hand to a copy of the base revision's RTL and run through all twelve runs of an earlier bench, which passed. Only the read-range reason rests on a proof. The mutants were not applied by hand to the eco revision.
+The four handshake mutants break a rule of the request handshake but change no port. The sign-off mutants check cannot count them as caught: it simulates a flattened copy of the design with its internal nets renamed and its assertions left out, in which no request_sender or request_receiver is left for a rule to be bound to, and its design check refuses a bind in the bench (bench/inside). A run of ``signoff run signoff/horcajo_em.toml --only lock,design,bench,mutants,coverage -j 2`` with ``tb/horcajo_em_handshake_rules.sv`` added to the bench files in design.json failed the design check on the two bind statements, passed the bench, and listed mutants 5, 8, 105 and 108 among the survivors as before. The own check handshake_rules stands in for the sign-off check on these four.
+
+Read beyond the last way
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of a way number of WAYS or more is answered with 0 by the request logic of the core and never reaches the engine, and the interface states that it completes without waiting for the engine. With way bit 1 stuck at 0 in the range check, ways 6 and 7 pass the check as ways 4 and 5 and go to the engine, which reads no bank for them and still returns 0, but only once it is idle. The section read_beyond_last_way_during_sweep of the windows run starts a flush for each way from WAYS to 7, waits until STATUS.sweep reads 1, reads that way of bucket 0x5a and requires READ_GO to end with done while FLUSH is still busy. The sweep lasts 256 clk cycles, about 34 mgmt_clk cycles.
+
+The bench was built as the sign-off command builds its mutant bench, from the mutated design of the draw, and run with ``+test=windows +signoff_mutant=6``. It ended with BENCH FAIL and two errors:
+
+::
+
+   READ_GO of way 6 ended with status 010 and FLUSH status 010, expected done during the sweep
+   READ_GO of way 7 ended with status 010 and FLUSH status 010, expected done during the sweep
+
+The mutants check of ``signoff run signoff/horcajo_em.toml --only lock,design,bench,mutants,coverage -j 3`` then gave mutant 6 as caught by test=windows, with 28 of 30 caught over all modules and 17 of 20 in control logic. The eco revision's run (``-D variant=eco --only design,bench,mutants,coverage -j 3`` after ``make eco-source``) gave the same. Both runs ended with SIGNOFF PARTIAL, every check that they ran having passed.
+
+Step end
+~~~~~~~~
+
+With ``phase == STEP`` stuck at 1 in step_end, the term also acts outside STEP, where it reaches only the clear of flight_valid. flight_valid is set by a step that moves, which needs a full row and is followed by one cycle of ADVANCE, and it is cleared at the chain's end or drop in STEP and by a core reset. In ADVANCE the row register of the way that has just stepped is not loaded again, because the step reads only the next bank and no probe is in flight during a chain. The row is therefore still full and the extra clear never acts. No port and no rule of the specification can tell the mutant from the design, and an assertion bound into update_engine would not take part in the mutants check, which simulates each mutant in one flattened module.
+
+``make mutant-proof`` compares the RTL with a copy to which ``MUTANT_PATCH`` (by default ``tests/cases/step_end_mutant.patch``, this mutant as an RTL change) has been applied, from the same reset, in a folder ``PROOF_DIR`` (``build/mutant_proof`` by default). It passes only when the equivalence checker proves the two equal, within ``PROOF_SECONDS`` (3,600 by default). The tools document gives the job. It is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Outcome of ``make mutant-proof THREADS=3``
+   * - ``tests/cases/step_end_mutant.patch``
+     - no answer after 2,410 s of search (exit 2), target failed
+   * - ``tests/cases/read_range_mutant.patch`` (mutant 6), with ``PROOF_SECONDS=1800``
+     - no answer after 1,280 s of search (exit 2), target failed
+   * - ``phase == STEP`` stuck at 1 in step_move, a patch in the build folder
+     - not equivalent (exit 1) after 21 s, first difference at the chip enable of way 0's lo SRAM, target failed
+
+The proof of the step-end mutant gave no answer. The checker found no relation between the registers of the two copies under which the next value of flight_valid agrees, and it named flight_valid's register as the only point that differs. Such a relation has to hold the reason above, which ties flight_valid to the phase, value_way and the valid bits of six row registers. The mutant therefore stays listed as a survivor, without a proof. An undecided result is no proof. The table gives the base revision. ``make mutant-proof REVISION=eco THREADS=3`` after ``make eco-source`` gave no answer for the eco revision either, after 2,397 s of search.
 
 Weaknesses
 ----------
@@ -221,9 +317,13 @@ Weaknesses
 - The bench does not test counter wrap at 2^32, the absence of table reads while lookups are disabled (not visible at the ports), or scan mode. Scan shift is covered by the own check ``scan_shift`` on the final netlist.
 - A request started in the short window after the core leaves reset, while STATUS.core_reset is still 1, is not tested, since its timing cannot be pinned at the ports.
 - The bench was run at five and six ways only. The eco revision's bench was run at six ways only, so the skip in way 0 after the last way was seen only after way 5.
-- chain_end_two_free covers a chain of one move that ends in way 1, with slots 1 and 3 free. A longer chain that ends in a bucket with two free slots, and other pairs of free slots, are covered only by the reference model's test.
-- The six surviving mutants have no test, because their changes do not show at the ports or fall within what the interface leaves free. Their reasons rest on reading the RTL and, for the base revision, on runs of an earlier bench.
-- The eco bench was run on the base RTL from a configuration in the build folder, and CI does not repeat it. The mutated copies that showed the two new cases failing were run the same way.
+- Two chains end in a bucket with two free slots: one of one move that ends in way 1 with slots 1 and 3 free, and one of three moves that ends in way 3 with slots 0 and 2 free. The other four pairs of free slots, and a chain that ends with two free slots in way 2, 4 or 5, or in way 0 after it has wrapped round, are not tested, in the bench or in the reference model's test, which has the one-move case only.
+- Five mutants of the sign-off draw survive in both revisions. The four handshake mutants are caught only by the handshake rules, which the sign-off mutants check cannot count, and the handshake faults of ``make handshake-rules-fault`` change every instance of a module, not the one instance of the draw. The hand-applied mutants of one instance were run from a build folder.
+- The step-end mutant of update_engine has neither a test nor a proof, since ``make mutant-proof`` gave no answer. Its reason rests on reading the RTL alone.
+- A read beyond the last way is checked against the sweep of a flush only, not against a chain, and STATUS.engine_busy is not read during it.
+- flush_end_at_mgmt_reset finds the cycle in which a sweep ends as the core sees its request fall by stepping the end one cycle per round, with timing measured on the base revision. No port shows whether the two met, so a change of the engine's timing could move the meeting out of the 24 rounds without any run failing.
+- The handshake rules look at the ports of request_sender and request_receiver, so they take the two-flop synchronizers between them as correct.
+- The eco bench on the base RTL (``make eco-bench-on-base``) and the chains run on the copies with the chain end reversed (``make chain-end-reversed``) are make targets outside CI, so CI does not repeat them. The errors of each section of the victim test on the base RTL come from a copy of the bench changed by hand to print every error. The copy of the eco revision's RTL in which way 0 never skips was run from a configuration in the build folder and has no make target.
 - fill_at_first_drop comes from one fill with the bench's own random keys, so it is one sample and not a mean.
 - The base revision's victim choice is not checked, since the interface leaves it free. Only the dropped entry and the table after the drop are checked there.
 - The victim test reads back the buckets of the chains that it makes. The high_fill run compares only the drop count and the first dropped entry with the placement model, not every slot of the full table.
