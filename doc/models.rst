@@ -5,6 +5,58 @@ Two Murphi models check the protocols of the pool before and beside the RTL, and
 
 ``make model`` calls ``make -C murphi``, which generates each verifier with Rumur, compiles it with ``-O2 -mcx16`` and runs it on four threads. It then switches off each piece of hazard handling that the models found necessary, alone or together with the rule that backs it up, and expects a counterexample each time. Every run has a limit of 300 s. The reference model's tests run under pytest (``pytest model``).
 
+The table gives the last run of ``make model THREADS=4`` from an empty ``build/murphi``, at commit ea3643d, whose models are those of f5c34d5, with Rumur v2025.02.02 and gcc 12.4. The whole make took 352 s of wall time, compiles included, and every run gave the outcome that the make expects. ``pytest model`` passed its 31 tests in 14 s at the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+     - States
+     - Search time
+   * - pipeline, as specified
+     - no error, every cover point reached
+     - 2,512,960
+     - 143 s
+   * - pipeline, ``FLUSH_WAITS_FOR_IDLE`` off
+     - counterexample: a learn of an absent key is not an insert
+     - 172,271
+     - 1 s
+   * - pipeline, ``READ_WAITS_FOR_IDLE`` off
+     - counterexample: a delete of a resident key is not applied as a delete
+     - 122,868
+     - 1 s
+   * - pipeline, ``FLIGHT_COMPARE_AT_A`` off
+     - counterexample: a bank and the entry in flight both hit
+     - 10,398,659
+     - 119 s
+   * - messages, as specified
+     - no error
+     - 490,227
+     - 9 s
+   * - messages, ``CLEAR_ON_RISE`` and ``HOLD_FLAG`` off
+     - counterexample: done with the answer of another request or a torn one
+     - 9,209
+     - under 1 s
+   * - messages, ``CLEAR_ON_RISE`` and ``FLAG_ENDS_BUSY`` off
+     - counterexample: done with the answer of another request or a torn one
+     - 7,728
+     - under 1 s
+   * - messages, ``CLEAR_WHEN_IDLE`` and ``FLAG_ENDS_BUSY`` off
+     - counterexample: done with the answer of another request or a torn one
+     - 12,889
+     - under 1 s
+   * - messages, ``CLEAR_IS_PULSE`` off
+     - both new liveness checks violated
+     - 464,963
+     - 10 s
+   * - messages, ``CONFIRM_COPY`` off
+     - counterexample: the core works on data that no request held
+     - 14,280
+     - under 1 s
+
+A run that stops at its first error explores a number of states that changes from run to run. The result tables below come from the runs in which each finding was made.
+
 Pipeline model
 --------------
 
