@@ -296,6 +296,26 @@ FLUSH, SNAPSHOT, SW_GO and READ_GO each start one request toward the core. Writi
    * - READ_GO
      - The slot at READ_SELECT has been read into READ_DATA_LO and READ_DATA_HI. A read of a way below WAYS waits until the engine is idle (no request, chain, pending write or sweep in progress), and is served before the next queued request. A way number of WAYS or more reads as 0. Such a read does not reach the engine and completes without waiting for it, also while a sweep or a chain is in progress.
 
+The core acts on SNAPSHOT, SW_GO and READ_GO at a fixed number of clk edges after the mgmt_clk edge that takes the write frame of go. These clk edges are numbered 1, 2, 3 and on from that mgmt_clk edge, and a port is at a value at edge n when edge n samples that value. The request level crosses into the core through a two-flop synchronizer, which can take a level one edge later than its earliest, so each action has two edges. The table holds while the core is out of reset, STATUS.core_reset is 0 and the register's previous request has completed, and in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Condition
+     - Action
+   * - SNAPSHOT
+     -
+     - The counters are copied at edge 7 or 8. LOOKUPS and HITS of the copy count every result with result_valid at 1 at edge 6 or before, and none at edge 8 or later.
+   * - SW_GO
+     - The queue has room
+     - The request is written into the queue at edge 8 or 9, and learn_ready is 0 at that edge.
+   * - READ_GO
+     - A way below WAYS, and one learn or delete that the learn port takes while the engine is idle with an empty queue
+     - The read is served after that request if the learn port takes it at edge 3 or before, and ahead of it if at edge 5 or later.
+
+A request whose go is written by the first frame that the management side takes after it leaves reset is raised toward the core one mgmt_clk cycle later, so its edges are numbered from the next mgmt_clk edge. The management side first waits to see the acknowledge of any request that the reset cut fall (the specification, Request handshake).
+
 A request completes with error, not done, when the core is reset while it is open, or when it is started while STATUS.core_reset is 1. After an error, the request may or may not have taken effect. A SNAPSHOT that ends with error leaves the registers at 0x02 and 0x08 to 0x12 undefined until the next SNAPSHOT completes with done.
 
 Counters

@@ -24,11 +24,11 @@ Each run is selected by ``+test=NAME`` and ends with BENCH PASS or BENCH FAIL. A
    * - core_reset
      - a core reset alone in mid-traffic, a key and a learn in the first cycle after it, counters after it, management requests open across it
    * - mgmt_reset
-     - a management reset alone in mid-traffic, a ring frame in the first cycle after it, a reset just after a software learn with the queue full, a flush open across it, SW_GO as the first frame after a reset, and 24 flushes whose sweep ends around a reset
+     - a management reset alone in mid-traffic, a ring frame in the first cycle after it, a reset just after a software learn with the queue full, a flush open across it, SW_GO, SNAPSHOT and READ_GO as the first frame after a reset with the clk edges at which the core acts on them, and 24 flushes whose sweep ends around a reset
    * - enables
      - lookup enable off, learn enable off
    * - windows
-     - software learn and delete, writes to a busy window, software and port order, read window, reads beyond the last way, also while a flush sweeps, a read during a chain and during a sweep
+     - software learn and delete, writes to a busy window, software and port order, read window, reads beyond the last way, also while a flush sweeps, a read during a chain and during a sweep, and the clk edges at which the core acts on SNAPSHOT, SW_GO and READ_GO
    * - gate, then queue_full
      - a learn in the cycle right after a lookup of another resident (probe into stage K), then the number of requests taken with no empty cycle and the drain
    * - high_fill
@@ -37,6 +37,88 @@ Each run is selected by ``+test=NAME`` and ends with BENCH PASS or BENCH FAIL. A
      - core resets at several delays into a snapshot, and management reset pulses shorter than a cycle after a snapshot starts
    * - registers
      - reset values, unmapped and read-only addresses, field widths, frames for other nodes, request status bits
+
+Request timing
+~~~~~~~~~~~~~~
+
+The interface fixes the clk edges at which the core acts on SNAPSHOT, SW_GO and READ_GO, numbered from the mgmt_clk edge that takes the go frame. The bench drives a frame half a mgmt_clk period before the edge that takes it, so it sets the time of that edge in advance (one mgmt_clk period later for the first frame after a management reset) and numbers the rising edges of clk from it. A clk edge at the same instant counts as edge 1, whichever clock the simulator moves first. For the 64 clk cycles after the frame is driven, the bench records the results that it has counted, learn_ready and the cycle in which the learn port takes a request. A mgmt_clk period is 7.5 clk periods, so a frame driven in an even or an odd mgmt_clk cycle meets clk at one of two phases half a clk period apart, and every section alternates between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Run
+     - What is checked
+   * - snapshot_point
+     - windows
+     - 12 snapshots with a key in every cycle, half of them resident. LOOKUPS and HITS of the copy must equal the bench's counts of the results up to edge 6, or both those up to edge 7.
+   * - software_entry_point
+     - windows
+     - 8 SW_GO writes with room in the queue, the last four with port learns offered in about half of the cycles. learn_ready must be 0 at edge 8 or 9 and at no other edge of the 64 cycles.
+   * - read_point
+     - windows
+     - 24 reads of way 0 slot 0 of a bucket that holds one key, each with a refresh of that key that the learn port takes at one edge from -3 to 9. READ_DATA must hold the new pointer for a refresh taken at edge 3 or before, and the old one for a refresh taken at edge 5 or later. The run fails unless refreshes were taken at edges 2 to 5.
+   * - software_go_after_mgmt_reset, software_go_in_first_frame
+     - mgmt_reset
+     - 5 SW_GO writes as the first frame after a management reset, with the software window at its reset values (a learn of key 0), and the check of software_entry_point with the edges numbered from the next mgmt_clk edge.
+   * - snapshot_in_first_frame
+     - mgmt_reset
+     - 4 snapshots as the first frame after a management reset, with a key in every cycle, and the check of snapshot_point numbered from the next mgmt_clk edge.
+   * - read_in_first_frame
+     - mgmt_reset
+     - 8 reads of way 0 bucket 0 slot 0 (READ_SELECT at its reset value) as the first frame after a management reset, with refreshes taken at edges 0 to 8 from the next mgmt_clk edge, and the check of read_point.
+
+Every request of these sections must end with done, and the counters, lookups and the table are checked after each section as in the other runs. The simulation has no delays, so the synchronizer always takes the request level at the earliest edge. Every snapshot counted the results up to edge 6 and every software request entered the queue at edge 8, so the later edge of each pair was never seen.
+
+Each of the three mutants of the sign-off draw that move this timing was run with the bench built as the mutants check builds it, from the mutated design of the draw, with ``+signoff_mutant=N``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Failing runs
+     - First message
+   * - 105, request_sender (snapshot): ``!core_reset_seen`` stuck at 0
+     - test=windows, 12 errors
+     - ``SNAPSHOT counted results up to edge 14, expected 6 or 7``
+   * - 108, request_receiver (read window): confirm count compare inverted
+     - test=windows and test=mgmt_reset, 2 errors each
+     - ``READ_GO read old pointer 705 with a refresh taken at edge 3, expected pointer 706 up to edge 3``
+   * - 8, request_sender (software learn): stale-acknowledge flag stuck at 0
+     - test=mgmt_reset, 5 errors
+     - ``SW_GO in the first frame after a management reset held learn_ready at 0 at edges 1, expected at edge 8 or 9 alone, counted from the mgmt_clk edge after the one that took the frame``
+
+``signoff run signoff/horcajo_em.toml --only lock,design,bench,mutants,coverage -j 4`` then caught all three, mutant 8 in test=mgmt_reset and mutants 105 and 108 in test=windows. ``signoff run signoff/horcajo_em.toml -D variant=eco --only design,bench,mutants,coverage -j 4`` after ``make eco-source`` gave the same in the eco revision. Mutants 5 and 93 still survive in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Eco
+   * - mutants caught, all modules
+     - 29 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 19 of 20
+     - 19 of 20
+   * - lines reached
+     - 100% (513 of 513)
+     - 100% (528 of 528)
+   * - branches reached
+     - 100% (211 of 211)
+     - 100% (217 of 217)
+   * - simulator's wall time of the twelve runs
+     - 8.0 s
+     - 8.6 s
+   * - longest run
+     - high_fill, 4.8 s
+     - high_fill, 5.0 s
+   * - windows and mgmt_reset
+     - 0.31 s and 0.25 s
+     - 0.27 s and 0.30 s
+
+``make handshake-rules`` passed with 12 of 12 runs. The bench was also built in Verilator on the synthesized netlist and on the final netlist of the base revision, each flattened and with the cell models of the sign-off gatesim check, and all twelve runs passed on both from a random start (``+verilator+rand+reset+2``), with windows and mgmt_reset also from all ones and from two more seeds. The eco revision's netlists were not run.
 
 High fill
 ---------
@@ -323,6 +405,7 @@ Weaknesses
 - A read beyond the last way is checked against the sweep of a flush only, not against a chain, and STATUS.engine_busy is not read during it.
 - flush_end_at_mgmt_reset finds the cycle in which a sweep ends as the core sees its request fall by stepping the end one cycle per round, with timing measured on the base revision. No port shows whether the two met, so a change of the engine's timing could move the meeting out of the 24 rounds without any run failing.
 - The handshake rules look at the ports of request_sender and request_receiver, so they take the two-flop synchronizers between them as correct.
+- The request timing sections see only the earlier edge of each pair in the interface's table, since the simulation has no delays, so the bench's acceptance of the later edge has never been exercised. The read point is checked with refreshes of one resident key in way 0, not with learns of new keys or deletes, and a refresh taken at edge 4 may go either way. The bench takes the time of the edge that takes a frame from its own clock generator, half a mgmt_clk period after the frame is driven, and does not read it from mgmt_clk.
 - The eco bench on the base RTL (``make eco-bench-on-base``) and the chains run on the copies with the chain end reversed (``make chain-end-reversed``) are make targets outside CI, so CI does not repeat them. The errors of each section of the victim test on the base RTL come from a copy of the bench changed by hand to print every error. The copy of the eco revision's RTL in which way 0 never skips was run from a configuration in the build folder and has no make target.
 - fill_at_first_drop comes from one fill with the bench's own random keys, so it is one sample and not a mean.
 - The base revision's victim choice is not checked, since the interface leaves it free. Only the dropped entry and the table after the drop are checked there.

@@ -1,6 +1,6 @@
 --- a/tb/horcajo_em_tb.sv
 +++ b/tb/horcajo_em_tb.sv
-@@ -245,6 +245,31 @@
+@@ -249,6 +249,31 @@
    int engine_pause = 0;
    longint pause_until = 0;
  
@@ -32,7 +32,7 @@
    function automatic logic [11:0] value_of(input logic [59:0] key);
      return table_ref.exists(key) ? {1'b1, table_ref[key]} : 12'd0;
    endfunction
-@@ -255,15 +280,18 @@
+@@ -259,15 +284,18 @@
      if (entry.delete_op) begin
        if (table_ref.exists(entry.key)) begin
          table_ref.delete(entry.key);
@@ -53,7 +53,7 @@
        table_ref[entry.key] = entry.ptr;
      end
      retired++;
-@@ -286,6 +314,12 @@
+@@ -290,6 +318,12 @@
    // a core reset clears the queue, the engine and the counters, and its sweep clears the table
    function automatic void model_core_reset();
      table_ref.delete();
@@ -66,7 +66,7 @@
      pending.delete();
      fading.delete();
      candidate.delete();
-@@ -316,6 +350,7 @@
+@@ -320,6 +354,7 @@
        retire_one();
      end
      table_ref.delete();
@@ -74,7 +74,7 @@
    endfunction
  
    // answers that a lookup presented now may give
-@@ -519,6 +554,7 @@
+@@ -547,6 +582,7 @@
      logic [60:0] step;
  
      cycle++;
@@ -82,7 +82,7 @@
  
      // resets asked for by the test, at this falling edge
      if (core_assert_request) begin
-@@ -1041,6 +1077,95 @@
+@@ -1212,6 +1248,95 @@
            fail($sformatf("%s: fill vectors do not give bucket %0d in way %0d", name, bucket, way));
    endtask
  
@@ -178,7 +178,7 @@
    // start of every run
    task automatic bring_up();
      logic [31:0] data;
-@@ -1274,6 +1399,7 @@
+@@ -1445,6 +1570,7 @@
      if (drop_seen && drop_key != dropped)
        fail($sformatf("key %h went missing in the chain, but the dropped entry is key %h", drop_key, dropped));
      $display("chain dropped key %h from way %0d bucket %0d", dropped, way, place_read[7:0]);
@@ -186,7 +186,7 @@
      table_ref.delete(dropped);
      drop_watch = 1'b0;
      drop_seen = 1'b0;
-@@ -2695,12 +2821,17 @@
+@@ -3100,12 +3226,17 @@
        take_snapshot(status);
        if (status != DONE)
          fail($sformatf("SNAPSHOT ended with status %b", status));
@@ -204,7 +204,7 @@
          $display("first drop after %0d learns in %0d batches, the last of %0d", learned.size(), batches, size);
          $display("FIGURE fill_at_first_drop %0.2f", 100.0 * real'(table_ref.size()) / real'(slots));
        end else if (drop_seen) begin
-@@ -2723,6 +2854,177 @@
+@@ -3128,6 +3259,177 @@
      check_counters(ALL_COUNTERS & ~(8'd1 << MOVES));
    endtask
  
@@ -382,7 +382,7 @@
    task automatic perform(input string name);
      case (name)
        "workload": run_workload();
-@@ -2738,6 +3040,7 @@
+@@ -3143,6 +3445,7 @@
        "snapshot_reset": run_snapshot_reset();
        "registers": run_registers();
        "high_fill": run_high_fill();

@@ -400,6 +400,30 @@ module horcajo_em_tb;
   logic [11:0] capture_answer = '0;
   bit capture_seen = 1'b0;
 
+  // Clk edges around one request toward the core, numbered 1, 2, 3 and on from the mgmt_clk edge that takes its go
+  // (or from the one after it, by timing_delay). What the bench sees at a falling edge of clk is what the next rising
+  // edge samples.
+  localparam int TIMING_SPAN = 64;
+  localparam string AFTER_FIRST = ", counted from the mgmt_clk edge after the one that took the frame";
+  bit timing_armed = 1'b0;
+  logic [7:0] timing_addr = '0;
+  real timing_delay = 0.0;
+  bit go_sent = 1'b0;
+  real go_time = 0.0;
+  longint go_cycle = -1;
+  longint timing_start = 0;
+  longint lookups_seen [TIMING_SPAN];
+  longint hits_seen [TIMING_SPAN];
+  bit ready_low [TIMING_SPAN];
+  request_t timed_learn = '0;
+  longint timed_offset = 0;
+  longint taken_cycle = -1;
+
+  // number of the rising edge after the falling edge of cycle at
+  function automatic int edge_after(input longint at);
+    return int'(at + 2 - go_cycle);
+  endfunction
+
   function automatic logic [59:0] pick_key();
     int percent;
     int size;
@@ -551,6 +575,17 @@ module horcajo_em_tb;
       ready_ones++;
     check_ready(taken_ok);
 
+    // edges around a request toward the core, and a learn offered at a chosen one
+    if (go_sent && cycle > timing_start && cycle <= timing_start + TIMING_SPAN) begin
+      lookups_seen[cycle - timing_start - 1] = expect_count[LOOKUPS];
+      hits_seen[cycle - timing_start - 1] = expect_count[HITS];
+      ready_low[cycle - timing_start - 1] = !learn_ready;
+    end
+    if (go_sent && timed_offset > 0 && cycle == timing_start + timed_offset) begin
+      learn_queue.push_back(timed_learn);
+      timed_offset = 0;
+    end
+
     // learn port
     offer = learn_queue.size() > 0 && (learn_gap == 0 || chance() >= learn_gap);
     if (offer) begin
@@ -562,6 +597,7 @@ module horcajo_em_tb;
         request_t request;
         request = learn_queue.pop_front();
         accepts_total++;
+        taken_cycle = cycle;
         if (first_accept < 0)
           first_accept = cycle;
         if (taken_ok && !(!learn_enabled && !control_window))
@@ -610,6 +646,11 @@ module horcajo_em_tb;
 
   always @(negedge clk)
     core_cycle();
+
+  // edge 1, the first rising edge at or after the one of mgmt_clk that counts
+  always @(posedge clk)
+    if (go_sent && go_cycle < 0 && $realtime > go_time - 0.0005)
+      go_cycle = cycle + 1;
 
   // management side
   typedef struct packed {
@@ -700,6 +741,16 @@ module horcajo_em_tb;
       if (pulse_after_request) begin
         pulse_after_request = 1'b0;
         pulse_countdown = pulse_delay;
+      end
+
+      // The edge that takes the frame comes half a period later. Its time is set now, so that a clk edge at the
+      // same instant counts as edge 1 whichever clock the simulator moves first.
+      if (timing_armed && request_frame.write && request_frame.addr == timing_addr && request_frame.data[0]) begin
+        timing_armed = 1'b0;
+        go_sent = 1'b1;
+        go_time = $realtime + 4.0 + timing_delay;
+        go_cycle = -1;
+        timing_start = cycle;
       end
     end else if (ring_noise > 0 && chance() < ring_noise) begin
       pick = chance();
@@ -994,6 +1045,122 @@ module horcajo_em_tb;
     end while (!data[0] && polls < 40);
     if (!data[0])
       fail("STATUS.sweep never read 1 after a flush");
+  endtask
+
+  // request timing
+  task automatic arm_timing(input logic [7:0] addr, input real delay_ns);
+    go_sent = 1'b0;
+    go_cycle = -1;
+    timed_offset = 0;
+    taken_cycle = -1;
+    foreach (ready_low[i])
+      ready_low[i] = 1'b0;
+    timing_addr = addr;
+    timing_delay = delay_ns;
+    timing_armed = 1'b1;
+  endtask
+
+  task automatic wait_timing();
+    while (!go_sent || go_cycle < 0 || cycle <= timing_start + TIMING_SPAN)
+      @(posedge clk);
+  endtask
+
+  // LOOKUPS and HITS of the last snapshot against the results counted up to each edge; gives the edge
+  function automatic int copy_edge(input string name, input string note);
+    int sixth;
+    int found;
+    sixth = int'(go_cycle - timing_start + 3);
+    for (int copied = 6; copied <= 7; copied++)
+      if (counts[LOOKUPS] == lookups_seen[sixth + copied - 6][31:0]
+          && counts[HITS] == hits_seen[sixth + copied - 6][31:0])
+        return copied;
+    found = -1;
+    for (int i = 0; i < TIMING_SPAN; i++)
+      if (found < 0 && counts[LOOKUPS] == lookups_seen[i][31:0])
+        found = i;
+    if (found < 0)
+      fail($sformatf("%s gave LOOKUPS %0d, expected %0d or %0d, the results up to edge 6 or 7%s", name,
+                     counts[LOOKUPS], lookups_seen[sixth], lookups_seen[sixth + 1], note));
+    else if (counts[HITS] == hits_seen[found][31:0])
+      fail($sformatf("%s counted results up to edge %0d, expected 6 or 7%s", name, edge_after(timing_start + 1 + found),
+                     note));
+    else
+      fail($sformatf("%s counted LOOKUPS up to edge %0d and HITS %0d, expected %0d or %0d, the hits up to edge 6 or 7%s",
+                     name, edge_after(timing_start + 1 + found), counts[HITS], hits_seen[sixth], hits_seen[sixth + 1],
+                     note));
+    return -1;
+  endfunction
+
+  // learn_ready at 0 for a software request at edge 8 or 9, and at no other edge of the span; gives the edge
+  function automatic int entry_edge(input string name, input string note);
+    string edges;
+    int count;
+    int entry;
+    edges = "";
+    count = 0;
+    entry = -1;
+    for (int i = 0; i < TIMING_SPAN; i++)
+      if (ready_low[i]) begin
+        entry = edge_after(timing_start + 1 + i);
+        edges = {edges, $sformatf(" %0d", entry)};
+        count++;
+      end
+    if (count != 1 || (entry != 8 && entry != 9)) begin
+      fail($sformatf("%s held learn_ready at 0 at edges%s, expected at edge 8 or 9 alone%s", name,
+                     count == 0 ? " none" : edges, note));
+      return -1;
+    end
+    return entry;
+  endfunction
+
+  // A read of way 0 at READ_SELECT, with a refresh of key offered offset cycles after the go frame is driven. The
+  // read must show the new pointer if the learn port took the refresh at edge 3 or before, the old one from edge 5.
+  task automatic timed_read(input string name, input logic [59:0] key, input logic [10:0] old_pointer,
+                            input logic [10:0] new_pointer, input int offset, input real delay_ns, input string note,
+                            output int taken);
+    logic [63:0] data;
+    logic [31:0] word;
+    logic [2:0] status;
+    arm_timing(READ_GO, delay_ns);
+    timed_learn = {1'b0, key, new_pointer};
+    timed_offset = offset;
+    engine_pause++;
+    ring_write(READ_GO, 32'd1);
+    wait_request(READ_GO, 2000, status);
+    while (timed_offset > 0 || learn_queue.size() > 0)
+      @(posedge clk);
+    engine_pause--;
+    if (status != DONE)
+      fail($sformatf("%s ended with status %b", name, status));
+    ring_read(READ_DATA_LO, word);
+    data[31:0] = word;
+    ring_read(READ_DATA_HI, word);
+    data[63:32] = word;
+    taken = edge_after(taken_cycle);
+    if (data == slot_of(0, key, new_pointer)) begin
+      if (taken >= 5)
+        fail($sformatf("%s read pointer %0d of a refresh taken at edge %0d, expected the old pointer %0d from edge 5%s",
+                       name, new_pointer, taken, old_pointer, note));
+    end else if (data == slot_of(0, key, old_pointer)) begin
+      if (taken <= 3)
+        fail($sformatf("%s read old pointer %0d with a refresh taken at edge %0d, expected pointer %0d up to edge 3%s",
+                       name, old_pointer, taken, new_pointer, note));
+    end else begin
+      fail($sformatf("%s read %h, expected key %h with pointer %0d or %0d", name, data, key, old_pointer, new_pointer));
+    end
+  endtask
+
+  // a management reset alone, up to the cycle before the first frame that the management side takes after it
+  task automatic reset_to_first_frame();
+    longint rise;
+    @(posedge mgmt_clk);
+    mgmt_assert_request = 1'b1;
+    mgmt_cycles(3);
+    mgmt_release_request = 1'b1;
+    @(posedge mgmt_clk);
+    rise = mgmt_rise;
+    while (mgmt_cycle < rise + 3)
+      @(posedge mgmt_clk);
   endtask
 
   // crafted keys
@@ -2008,23 +2175,20 @@ module horcajo_em_tb;
 
     // a request started by the first frame after a management reset, with the software window at its reset values
     section("software_go_after_mgmt_reset");
-    @(posedge mgmt_clk);
-    mgmt_assert_request = 1'b1;
-    mgmt_cycles(3);
-    mgmt_release_request = 1'b1;
-    @(posedge mgmt_clk);
-    rise = mgmt_rise;
-    while (mgmt_cycle < rise + 3)
-      @(posedge mgmt_clk);
+    reset_to_first_frame();
     software_waiting.push_back({1'b0, 60'd0, 11'd0});
     software_zeros++;
+    arm_timing(SW_GO, 8.0);
     ring_access(1'b1, SW_GO, 32'd1, data, lost);
     if (lost)
       fail("the SW_GO write in the first cycle after the management reset was dropped");
     software_finish(DONE);
+    wait_timing();
+    void'(entry_edge("SW_GO in the first frame after a management reset", AFTER_FIRST));
     quiesce();
     look_up('{60'd0});
     check_counters(ALL_COUNTERS);
+    requests_in_first_frame();
 
     // Flushes whose sweep ends around the cycle in which the core sees their request fall at a management reset. A
     // learn holds the engine until the keys stop, one cycle later in each round, so the end of the sweep passes the
@@ -2054,6 +2218,85 @@ module horcajo_em_tb;
       quiesce();
     end
     look_up('{60'd0});
+    check_counters(ALL_COUNTERS);
+  endtask
+
+  // SNAPSHOT, SW_GO and READ_GO written by the first frame after a management reset, in both phases
+  task automatic requests_in_first_frame();
+    logic [59:0] keys [$];
+    logic [59:0] key;
+    logic [10:0] pointer;
+    logic [2:0] status;
+    string edges;
+    int found;
+
+    section("snapshot_in_first_frame");
+    for (int i = 0; i < 8; i++) begin
+      keys.push_back(random_key());
+      learn(keys[i], random_pointer());
+    end
+    key_rate = 50;
+    wait_taken();
+    quiesce();
+    watch = keys;
+    watch_share = 50;
+    key_rate = 100;
+    for (int round = 0; round < 4; round++) begin
+      while (mgmt_cycle % 2 != round % 2)
+        @(posedge mgmt_clk);
+      reset_to_first_frame();
+      arm_timing(SNAPSHOT, 8.0);
+      ring_write(SNAPSHOT, 32'd1);
+      wait_request(SNAPSHOT, 200, status);
+      wait_timing();
+      if (status != DONE)
+        fail($sformatf("SNAPSHOT in the first frame after a management reset ended with status %b", status));
+      ring_read(COUNTERS + 8'(LOOKUPS), counts[LOOKUPS]);
+      ring_read(COUNTERS + 8'(HITS), counts[HITS]);
+      void'(copy_edge("SNAPSHOT in the first frame after a management reset", AFTER_FIRST));
+    end
+    quiesce();
+    check_counters(ALL_COUNTERS);
+
+    // the software window at its reset values, a learn of key 0
+    section("software_go_in_first_frame");
+    key_rate = 50;
+    for (int round = 0; round < 4; round++) begin
+      while (mgmt_cycle % 2 != round % 2)
+        @(posedge mgmt_clk);
+      reset_to_first_frame();
+      software_waiting.push_back({1'b0, 60'd0, 11'd0});
+      software_zeros++;
+      arm_timing(SW_GO, 8.0);
+      ring_write(SW_GO, 32'd1);
+      software_finish(DONE);
+      wait_timing();
+      void'(entry_edge("SW_GO in the first frame after a management reset", AFTER_FIRST));
+    end
+    quiesce();
+    look_up('{60'd0});
+
+    // READ_SELECT at its reset value, way 0 bucket 0 slot 0
+    section("read_in_first_frame");
+    key_rate = 0;
+    flush_table(accepted);
+    key = fill_key(8'd0, 5);
+    pointer = 11'd900;
+    learn(key, pointer);
+    quiesce();
+    edges = "";
+    for (int round = 0; round < 8; round++) begin
+      while (mgmt_cycle % 2 != round % 2)
+        @(posedge mgmt_clk);
+      reset_to_first_frame();
+      timed_read("READ_GO in the first frame after a management reset", key, pointer, 11'(901 + round), 11 + round, 8.0,
+                 AFTER_FIRST, found);
+      edges = {edges, $sformatf(" %0d", found)};
+      pointer = 11'(901 + round);
+      quiesce();
+    end
+    $display("refreshes taken at edges%s of a read in the first frame", edges);
+    look_up('{key});
     check_counters(ALL_COUNTERS);
   endtask
 
@@ -2366,6 +2609,114 @@ module horcajo_em_tb;
       engine_pause--;
     end
     quiesce();
+    request_timing();
+  endtask
+
+  // the clk edges at which the core acts on SNAPSHOT, SW_GO and READ_GO, in both phases of mgmt_clk against clk
+  task automatic request_timing();
+    logic [59:0] keys [$];
+    logic [59:0] key;
+    logic [10:0] pointer;
+    logic [2:0] status;
+    int copies [2] = '{0, 0};
+    int entries [2] = '{0, 0};
+    bit taken_at [int];
+    string edges;
+    int found;
+
+    section("snapshot_point");
+    for (int i = 0; i < 16; i++) begin
+      keys.push_back(random_key());
+      learn(keys[i], random_pointer());
+    end
+    key_rate = 50;
+    wait_taken();
+    quiesce();
+    watch = keys;
+    watch_share = 50;
+    key_rate = 100;
+    cycles(20);
+    for (int round = 0; round < 12; round++) begin
+      while (mgmt_cycle % 2 != round % 2)
+        @(posedge mgmt_clk);
+      arm_timing(SNAPSHOT, 0.0);
+      ring_write(SNAPSHOT, 32'd1);
+      wait_request(SNAPSHOT, 200, status);
+      wait_timing();
+      if (status != DONE)
+        fail($sformatf("SNAPSHOT ended with status %b", status));
+      ring_read(COUNTERS + 8'(LOOKUPS), counts[LOOKUPS]);
+      ring_read(COUNTERS + 8'(HITS), counts[HITS]);
+      found = copy_edge("SNAPSHOT", "");
+      if (found >= 6)
+        copies[found - 6]++;
+    end
+    $display("snapshots counting results up to edge 6: %0d, up to edge 7: %0d", copies[0], copies[1]);
+    quiesce();
+    check_counters(ALL_COUNTERS);
+
+    // port learns offered in the second half
+    section("software_entry_point");
+    keys.delete();
+    for (int round = 0; round < 8; round++) begin
+      key = random_key();
+      keys.push_back(key);
+      watch = keys;
+      key_rate = 50;
+      ring_write(SW_KEY_LO, key[31:0]);
+      ring_write(SW_KEY_HI, {4'd0, key[59:32]});
+      ring_write(SW_REQUEST, 32'(800 + round));
+      if (round >= 4) begin
+        learn_gap = 50;
+        for (int i = 0; i < 4; i++)
+          learn(random_key(), random_pointer());
+      end
+      while (mgmt_cycle % 2 != round % 2)
+        @(posedge mgmt_clk);
+      software_waiting.push_back({1'b0, key, 11'(800 + round)});
+      software_zeros++;
+      arm_timing(SW_GO, 0.0);
+      ring_write(SW_GO, 32'd1);
+      wait_timing();
+      software_finish(DONE);
+      found = entry_edge("SW_GO", "");
+      if (found >= 8)
+        entries[found - 8]++;
+      wait_taken();
+      learn_gap = 0;
+    end
+    $display("software requests entering at edge 8: %0d, at edge 9: %0d", entries[0], entries[1]);
+    quiesce();
+    look_up(keys);
+    check_counters(ALL_COUNTERS);
+
+    // refreshes of a key in way 0 slot 0, taken from about edge -2 to 9 in each phase
+    section("read_point");
+    flush_table(accepted);
+    key = fill_key(8'h2c, 5);
+    pointer = 11'd700;
+    learn(key, pointer);
+    quiesce();
+    ring_write(READ_SELECT, {13'd0, 3'd0, 8'h2c, 6'd0, 2'd0});
+    for (int round = 0; round < 24; round++) begin
+      while (mgmt_cycle % 2 != round / 12)
+        @(posedge mgmt_clk);
+      timed_read("READ_GO", key, pointer, 11'(701 + round), 1 + round % 12, 0.0, "", found);
+      taken_at[found] = 1'b1;
+      pointer = 11'(701 + round);
+      quiesce();
+    end
+    edges = "";
+    for (int taken = -8; taken <= 16; taken++)
+      if (taken_at.exists(taken))
+        edges = {edges, $sformatf(" %0d", taken)};
+    $display("refreshes taken at edges%s of a read", edges);
+    for (int taken = 2; taken <= 5; taken++)
+      if (!taken_at.exists(taken))
+        fail($sformatf("bench: no refresh was taken at edge %0d of a read", taken));
+    expect_resident(key, pointer);
+    look_up('{key});
+    check_counters(ALL_COUNTERS);
   endtask
 
   task automatic run_queue_full();
