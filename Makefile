@@ -309,6 +309,67 @@ mutant-proof:
 	@patch -p1 -s -F 0 -N -r - --no-backup-if-mismatch -d $(PROOF_DIR)/mutant < $(MUTANT_PATCH)
 	@$(MUTANT_PROOF) > $(PROOF_DIR)/proof.log 2>&1; status=$$?; tail -3 $(PROOF_DIR)/proof.log; exit $$status
 
+# The same comparison in open tools, outside CI: each copy as a model of a global step in which either clock may
+# tick, with the memories cut at their pins, proved by register correspondence and PDR. It passes only on a proof.
+.PHONY: mutant-proof-open
+mutant-proof-open:
+	@rm -rf $(PROOF_DIR); mkdir -p $(PROOF_DIR)/golden/rtl $(PROOF_DIR)/mutant/rtl
+	@cp $(RTL_FILES) $(PROOF_DIR)/golden/rtl/
+	@cp $(RTL_FILES) $(PROOF_DIR)/mutant/rtl/
+	@patch -p1 -s -F 0 -N -r - --no-backup-if-mismatch -d $(PROOF_DIR)/mutant < $(MUTANT_PATCH)
+	@start=$$(date +%s); DESIGN_TOP=$(DESIGN) RTL_FILES="$(RTL_FILES)" PROOF_DIR=$(PROOF_DIR) \
+	    PROOF_SECONDS=$(PROOF_SECONDS) MUTANT_PATCH=$(MUTANT_PATCH) \
+	    timeout $$(( $(PROOF_SECONDS) + 120 )) python3 scripts/mutant_proof.py > $(PROOF_DIR)/proof.log 2>&1; \
+	    status=$$?; tail -5 $(PROOF_DIR)/proof.log; \
+	    echo "mutant-proof-open: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The flush handshake of the RTL against a copy with FLUSH_PROOF_PATCHES applied, under the interface's clocks, by
+# PDR, outside CI. It passes only on a proof. FLUSH_PROOF_CLOCKS=free lets clk stop after power-up.
+# FLUSH_PROOF_COMPARE=leaving compares only the subsystem's outputs to the rest of the design, handshake adds the
+# request and acknowledge levels on both sides of their synchronizers, and core_ack adds the core's acknowledge.
+FLUSH_PROOF_PATCHES ?= tests/cases/flush_ack_mutant.patch
+FLUSH_PROOF_DIR ?= build/handshake_proof
+FLUSH_PROOF_CLOCKS ?= interface
+FLUSH_PROOF_COMPARE ?= handshake
+FLUSH_PROOF_SECONDS ?= 2700
+
+.PHONY: handshake-proof handshake-proof-fault
+handshake-proof:
+	@rm -rf $(FLUSH_PROOF_DIR); mkdir -p $(FLUSH_PROOF_DIR)/golden/rtl $(FLUSH_PROOF_DIR)/mutant/rtl
+	@cp $(RTL_FILES) $(FLUSH_PROOF_DIR)/golden/rtl/
+	@cp $(RTL_FILES) $(FLUSH_PROOF_DIR)/mutant/rtl/
+	@for patch in $(FLUSH_PROOF_PATCHES); do \
+	    patch -p1 -s -F 0 -N -r - --no-backup-if-mismatch -d $(FLUSH_PROOF_DIR)/mutant < $$patch || exit 1; done
+	@PROOF_DIR=$(abspath $(FLUSH_PROOF_DIR)) PROOF_CLOCKS=$(FLUSH_PROOF_CLOCKS) PROOF_COMPARE=$(FLUSH_PROOF_COMPARE) \
+	    PROOF_SECONDS=$(FLUSH_PROOF_SECONDS) yosys -q -l $(FLUSH_PROOF_DIR)/miter.log -c scripts/handshake_proof.tcl
+	@start=$$(date +%s); \
+	    timeout $$(( $(FLUSH_PROOF_SECONDS) + 60 )) sby -j 1 -f -d $(FLUSH_PROOF_DIR)/sby $(FLUSH_PROOF_DIR)/flush_handshake.sby \
+	    > $(FLUSH_PROOF_DIR)/sby.log 2>&1; status=$$?; \
+	    grep -h "Checking assertions\|Assert failed\|summary: \(Elapsed\|engine\)\|DONE" $(FLUSH_PROOF_DIR)/sby.log | cut -d] -f2- | head -8; \
+	    echo "handshake-proof: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The proof must end with a trace, not with a pass or a time-out, when clk may stop, on mutants of the flush
+# handshake that its ports can tell apart, and on the core's acknowledge, where the mutant's extra pulse is seen.
+FLUSH_FAULT_DIR ?= build/handshake_proof_fault
+define flush_proof_fault
+	@if $(MAKE) --no-print-directory handshake-proof FLUSH_PROOF_DIR=$(FLUSH_FAULT_DIR)/$(1) FLUSH_PROOF_CLOCKS=$(2) \
+	    FLUSH_PROOF_COMPARE=$(3) FLUSH_PROOF_PATCHES="$(4)" > $(FLUSH_FAULT_DIR)/$(1).log 2>&1; then \
+	    cat $(FLUSH_FAULT_DIR)/$(1).log; echo "handshake-proof passed on $(1)"; exit 1; fi
+	@if [ ! -f $(FLUSH_FAULT_DIR)/$(1)/sby/FAIL ]; then \
+	    cat $(FLUSH_FAULT_DIR)/$(1).log; echo "handshake-proof gave no trace on $(1)"; exit 1; fi
+	@echo "$(1):"; cat $(FLUSH_FAULT_DIR)/$(1).log
+endef
+
+handshake-proof-fault:
+	@rm -rf $(FLUSH_FAULT_DIR); mkdir -p $(FLUSH_FAULT_DIR)
+	$(call flush_proof_fault,clk_free,free,leaving,tests/cases/flush_ack_mutant.patch)
+	$(call flush_proof_fault,stale_ack_ignored,interface,handshake,tests/cases/flush_ack_mutant.patch \
+	    tests/cases/handshake_stale_ack_ignored.patch)
+	$(call flush_proof_fault,withdrawn_ignored,interface,leaving,tests/cases/flush_ack_mutant.patch \
+	    tests/cases/flush_ack_withdrawn_mutant.patch)
+	$(call flush_proof_fault,core_ack,interface,core_ack,tests/cases/flush_ack_mutant.patch)
+	@echo "handshake-proof-fault: the proof failed with a trace on each"
+
 # own checks of the targets that sign-off does not measure, each ending on a line CHECK NAME PASS|FAIL
 OWN_CHECKS := $(BUILD)/own_checks
 FAULTS := $(BUILD)/faults

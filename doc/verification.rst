@@ -390,7 +390,96 @@ With ``phase == STEP`` stuck at 1 in step_end, the term also acts outside STEP, 
    * - ``phase == STEP`` stuck at 1 in step_move, a patch in the build folder
      - not equivalent (exit 1) after 21 s, first difference at the chip enable of way 0's lo SRAM, target failed
 
-The proof of the step-end mutant gave no answer. The checker found no relation between the registers of the two copies under which the next value of flight_valid agrees, and it named flight_valid's register as the only point that differs. Such a relation has to hold the reason above, which ties flight_valid to the phase, value_way and the valid bits of six row registers. The mutant therefore stays listed as a survivor, without a proof. An undecided result is no proof. The table gives the base revision. ``make mutant-proof REVISION=eco THREADS=3`` after ``make eco-source`` gave no answer for the eco revision either, after 2,397 s of search.
+The proof of the step-end mutant gave no answer. The checker found no relation between the registers of the two copies under which the next value of flight_valid agrees, and it named flight_valid's register as the only point that differs. Such a relation has to hold the reason above, which ties flight_valid to the phase, value_way and the valid bits of six row registers. An undecided result is no proof. The table gives the base revision. ``make mutant-proof REVISION=eco THREADS=3`` after ``make eco-source`` gave no answer for the eco revision either, after 2,397 s of search.
+
+Because the equivalence checker gave no answer, Yosys and ABC stand in for it at this step. ``make mutant-proof-open`` takes the same ``MUTANT_PATCH``, ``PROOF_DIR`` and ``PROOF_SECONDS`` and runs ``scripts/mutant_proof.py``, on one thread. Each copy is flattened at the top, with scan_en and scan_mode at 0, and turned into a model of a global step. In every step each clock may tick or not, so the edges of clk and mgmt_clk come in any order, alone or together, which covers every phase and ratio of the two asynchronous clocks and more. A register loads only in a step in which its clock ticks and the enable of its clock gate (ENA or SE) is 1. Where edges of both clocks fall in one step, each register samples the other domain's value from before the step, as a synchronizer that resolves to the old level does. The asynchronous clear of the reset synchronizers acts within the step. The twelve SRAM macros are cut at their pins. Chip enable, write enable, address and write data of both copies are compared at every step, and each read data bit is a free input that both copies share, which is sound because both memories take the same operations as long as the pins agree. The way transforms stay as logic. The first state is the one that three-valued simulation of each copy gives after both resets have been held low for 8 and for 11 edges of both clocks together. A bit that is 0 or 1 after both runs starts there (1,893 bits in the base revision), and every other bit starts free and equal in both copies (4,750 bits, the row registers among them). From then on both resets are free inputs, so either may be asserted alone at any step. Every port and every macro pin is compared.
+
+The script first merges the register pairs of the two copies, by name, into the largest set whose next values agree, by SAT sweeping, whenever every pair of the set agrees, which from equal first states holds at every step. The pairs that part first are proved equal by PDR on the two copies with the merged pairs shared, and the merging is then repeated with them. The target passes when every compared output is then constant 0 and a simulation of the model from the first state, with every read returning all ones and one learn request after the sweep, reaches ADVANCE with flight_valid set, which shows that the model moves entries. Otherwise PDR searches the outputs that are still open. The last line is ``PROOF patch EQUIVALENT``, ``DIFFERENT`` or ``UNDECIDED``, and only EQUIVALENT gives exit status 0. A time-out or an undecided search fails. The not-equivalent patch is ``tests/cases/step_move_mutant.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make mutant-proof-open PROOF_SECONDS=2700`` with
+     - Outcome
+     - Wall time
+   * - ``tests/cases/step_end_mutant.patch``
+     - EQUIVALENT (exit 0). 5,636 of 5,791 pairs merged, flight_valid parts first, PDR proved it (invariant of 294 clauses over 2,117 latches), then all pairs merged. ADVANCE with flight_valid at step 309
+     - 83 s
+   * - ``tests/cases/step_end_mutant.patch``, ``REVISION=eco`` after ``make eco-source``
+     - EQUIVALENT (exit 0). 5,115 of 5,801 pairs merged, flight_valid parts first, PDR proved it (294 clauses over 2,117 latches), then all pairs merged
+     - 81 s
+   * - ``tests/cases/step_move_mutant.patch``
+     - DIFFERENT (exit 1) at the chip enable of way 0's hi SRAM in step 0
+     - 107 s
+   * - ``tests/cases/step_move_mutant.patch``, ``REVISION=eco``
+     - DIFFERENT (exit 1) at the chip enable of way 0's hi SRAM in step 0
+     - 102 s
+   * - ``tests/cases/step_end_grant_mutant.patch``, with ``PROOF_SECONDS=900``
+     - UNDECIDED (exit 1). phase, flight_valid and five other registers part first, and PDR gave no answer on them
+     - 900 s
+
+The step-move mutant parts from the first state itself, because a row register may already hold a full row there, as it does after a core reset alone in mid-traffic, and the mutant then reads the next bank while idle. The grant mutant leaves ``granted`` out of step_end, so a chain that meets a lookup ends without writing its entry. It differs only after a chain has started, which the model reaches only after the sweep of 256 clk cycles that follows reset, and PDR did not get that deep. A difference that shows only late in a chain may therefore end undecided rather than as a trace. The step-end mutant is equivalent to the design in both revisions, in the model above. It still survives the sign-off mutants check, which cannot count a proof.
+
+Flush acknowledge
+~~~~~~~~~~~~~~~~~
+
+With the request stuck at 1 in the acknowledge of the flush instance of request_receiver, the core acknowledges a flush whose work ends at the clk edge at which the core first samples its request low. The design gives no acknowledge there. During the work the request falls only at the mgmt_clk edge at which a management reset clears the management side's registers. The extra acknowledge rises at the third clk edge after it, or at the fourth where the first synchronizer flip-flop resolves to the old level, so at most four clk periods (4.3 ns) after that mgmt_clk edge. It falls one clk period later, because the request is still low. It has therefore ended within 5.3 ns of the edge, and the next mgmt_clk edge, 8 ns after it, does not sample it. ``tests/cases/flush_ack_mutant.patch`` makes the change in the flush instance alone. It adds a copy of the module with the one term changed, request_receiver_flush, and lets u_flush of core_requests instantiate it.
+
+``make mutant-proof MUTANT_PATCH=tests/cases/flush_ack_mutant.patch PROOF_SECONDS=1800 THREADS=4`` gave no answer (exit 2) after 1,264 s of search and 1,275 s of wall time. The equivalence checker named ack_q of the flush instance as the only point that differs and found no run in which a port showed it. The checker cannot be told how the two clocks relate, so the proof below stands in for it.
+
+``make handshake-proof`` compares the flush handshake of the RTL with that of a copy to which ``FLUSH_PROOF_PATCHES`` (by default the patch above) has been applied, in a folder ``FLUSH_PROOF_DIR`` (``build/handshake_proof`` by default). Each side is the subsystem of ``scripts/flush_handshake.sv``: both reset synchronizers, request_sender, the synchronizer bits of the request and of the acknowledge, and request_receiver, each sender and receiver being the module that u_flush instantiates in that copy's mgmt_ring and core_requests. ``scripts/flush_handshake_miter.sv`` drives both sides from the same inputs and asserts, from the end of power-up, that start, flush_go, the busy, done and error bits of FLUSH, both resets, the request on both sides of its synchronizer and the acknowledge that the management side sees are equal. ``scripts/handshake_proof.tcl`` builds the miter with Yosys and writes the SymbiYosys job, which ABC's PDR proves with each clock as a signal of a global step. The target passes only on a proof within ``FLUSH_PROOF_SECONDS`` (2,700 by default). It is not part of CI.
+
+The model makes these assumptions. go, the core reset flag on either side and flush_done are otherwise free, so they cover whatever the rest of the design can drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Interface
+   * - A step is half a clk period, and clk toggles at every step
+     - clk runs at 937.5 MHz (Ports)
+   * - Each level of mgmt_clk lasts 7 or 8 steps, chosen anew at every toggle, from any starting phase, so its period is 7 to 8 clk periods (7.5 to 8.5 ns)
+     - mgmt_clk runs at 125 MHz, asynchronous to clk (Ports)
+   * - go and the flag as the management side sees it change only at a rising edge of mgmt_clk, and the flag and flush_done only at a rising edge of clk
+     - Every port is sampled or driven at the rising edge of its clock (Ports). go comes from the ring's input ports, the others from registers of their own domain
+   * - rst_n and mgmt_rst_n may change at any step and act through the RTL's reset synchronizers
+     - Resets are asserted asynchronously and released through a reset synchronizer in their own domain (Resets)
+   * - Both clocks run at every step
+     - Both clocks must run during reset (Resets)
+   * - Registers start at any value, and both resets are low up to the eighth rising edge of mgmt_clk
+     - At power-up both resets are held low for at least 8 mgmt_clk cycles (Resets)
+   * - scan_mode is 0
+     - scan_mode is 0 in functional mode (Ports)
+
+Only the order of the two clocks' edges matters to the registers. A step of half a clk period puts each mgmt_clk edge on a clk edge or between two, which gives every order, and an edge that meets an edge of the other clock samples the value from before it, which also stands for a synchronizer that resolves to the old value.
+
+The mutant differs from the RTL only in the flush receiver. Its acknowledge reaches only bit 0 of u_core_sync in mgmt_ring and, through it, request_sender u_flush, whose request reaches only bit 0 of u_request_sync in core_requests and the flush receiver. All of these are in the subsystem. It drives the rest of the design only through flush_go, the bits of FLUSH and the resets (the flush receiver's start is left open), and it takes from the rest only the inputs that the model leaves free. The rest of the design is the same in both, so from power-up on the two designs take the same states outside the subsystem at every step, and every port shows the same values under the interface's clocks. The mutant is therefore equivalent to the design. ``make handshake-proof FLUSH_PROOF_PATCHES=tests/cases/handshake_ack_without_request.patch``, which changes every instance of the module, was also proved (13 s). The other three instances differ only in what drives go and done, which the model leaves free, so the proof covers each of them in the same way.
+
+The proof was seen to fail on four bad inputs. ``make handshake-proof-fault`` runs them in ``FLUSH_FAULT_DIR`` (``build/handshake_proof_fault`` by default) and passes only when each ends with a trace, not with a pass or a time-out. With clk free, and with withdrawn_q removed, only the outputs that reach the rest of the design are compared (``FLUSH_PROOF_COMPARE=leaving``). The figures are those of the base revision, with the time that each proof took (the last line of the target). The traces, and so their lengths and times, change from one run to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+     - Wall time
+   * - ``make handshake-proof``
+     - proved (PASS, exit 0)
+     - 14 s
+   * - clk free to stop or run slower after power-up (``FLUSH_PROOF_CLOCKS=free``)
+     - trace, flush_go differs at step 228
+     - 35 s
+   * - stale-acknowledge flag of request_sender also stuck at 0 (``handshake_stale_ack_ignored.patch``)
+     - trace, the request differs at step 173
+     - 8 s
+   * - acknowledge without withdrawn_q as well (``flush_ack_withdrawn_mutant.patch``)
+     - trace, flush_go differs at step 257
+     - 39 s
+   * - core's acknowledge compared as well (``FLUSH_PROOF_COMPARE=core_ack``)
+     - trace, flush_ack differs at step 209
+     - 13 s
+
+With clk free, clk runs so slowly that the core samples the request low for a single cycle between a withdrawn request and the next, and the mutant's acknowledge then stays up for the new request and holds back its start. The stale-acknowledge fault fails on its own earlier request after a management reset, not on the extra acknowledge. Without withdrawn_q, the copy also acknowledges when work that a management reset cut comes to its end, which can be long after the request fell, so the management side samples that acknowledge and raises its next request later than the design does. The last trace shows that the extra acknowledge does occur under the interface's clocks, 6 steps (3 clk periods) after the mgmt_clk edge at which a management reset took the request down, so the proof is not vacuous. The eco revision was not run. It has the same request logic, since the patches in eco/ change only design.json, the testbench and update_engine.sv (``grep -l request_ eco/*.patch`` finds none), and flush_done, which its engine drives, is free in the model.
 
 Weaknesses
 ----------
@@ -401,7 +490,8 @@ Weaknesses
 - The bench was run at five and six ways only. The eco revision's bench was run at six ways only, so the skip in way 0 after the last way was seen only after way 5.
 - Two chains end in a bucket with two free slots: one of one move that ends in way 1 with slots 1 and 3 free, and one of three moves that ends in way 3 with slots 0 and 2 free. The other four pairs of free slots, and a chain that ends with two free slots in way 2, 4 or 5, or in way 0 after it has wrapped round, are not tested, in the bench or in the reference model's test, which has the one-move case only.
 - Five mutants of the sign-off draw survive in both revisions. The four handshake mutants are caught only by the handshake rules, which the sign-off mutants check cannot count, and the handshake faults of ``make handshake-rules-fault`` change every instance of a module, not the one instance of the draw. The hand-applied mutants of one instance were run from a build folder.
-- The step-end mutant of update_engine has neither a test nor a proof, since ``make mutant-proof`` gave no answer. Its reason rests on reading the RTL alone.
+- The step-end mutant of update_engine has no test. Its proof (``make mutant-proof-open``) was made by open tools, because the equivalence checker gave no answer, and holds in a model that sees the synchronizers at zero delay, takes any memory read as possible and starts both copies from the same state after reset. Registers that no reset sets start equal in both copies there, so a difference that the two copies could take into them in the two clk edges before the core reset reaches them is not covered. The not-equivalent patch parts the copies in the first step. A patch that parts them only during a chain (``step_end_grant_mutant.patch``) ended undecided after 900 s, so that the proof was not seen to find a difference that lies deeper than the sweep after reset.
+- The flush acknowledge mutant is proved equivalent for the flush handshake subsystem only. That nothing outside it differs rests on the RTL's connections, read by hand. The proof's clock model places edges on half clk periods and takes a synchronizer as resolving to the old or the new value, and ``make handshake-proof`` is not part of CI.
 - A read beyond the last way is checked against the sweep of a flush only, not against a chain, and STATUS.engine_busy is not read during it.
 - flush_end_at_mgmt_reset finds the cycle in which a sweep ends as the core sees its request fall by stepping the end one cycle per round, with timing measured on the base revision. No port shows whether the two met, so a change of the engine's timing could move the meeting out of the 24 rounds without any run failing.
 - The handshake rules look at the ports of request_sender and request_receiver, so they take the two-flop synchronizers between them as correct.
