@@ -297,7 +297,7 @@ Each surviving handshake mutant of the sign-off draw was applied by hand to a co
 Sign-off function checks
 ------------------------
 
-The figures below come from the whole sign-off run of each revision in ``make signoff`` at commit 5366ac8 (runs/ record 10), and the wall times from CI at the same commit (``signoff run signoff/horcajo_em.toml --only lock,design,bench,mutants,coverage``, and ``--only lock,design,bench`` with ``-D variant=eco``). The simulator's wall times of the twelve runs add up to 8.9 s in both revisions, the longest being high_fill at 5.3 s (base) and 4.7 s (eco), against 40 s for all runs.
+The figures below come from the whole sign-off run of each revision in ``make signoff THREADS=6 SIGNOFF_CORES=8`` at commit c7c832a (runs/ record 11). The simulator's wall times of the twelve runs add up to 5.3 s in both revisions, the longest being high_fill at 3.3 s (base) and 3.0 s (eco), against 40 s for all runs. The bench check took 626 s (base) and 721 s (eco) of the sign-off run, and the mutants check 1,300 s and 1,521 s, with the other checks running beside them.
 
 .. list-table::
    :header-rows: 1
@@ -311,12 +311,12 @@ The figures below come from the whole sign-off run of each revision in ``make si
      - 12 of 12
      - every run
    * - mutants caught, all modules
-     - 28 of 30
-     - 28 of 30
+     - 29 of 30
+     - 29 of 30
      - 26 of 30
    * - mutants caught, control logic
-     - 17 of 20
-     - 17 of 20
+     - 19 of 20
+     - 19 of 20
      - 14 of 20
    * - lines reached
      - 100% (513 of 513)
@@ -335,27 +335,26 @@ The figures below come from the whole sign-off run of each revision in ``make si
      - 91.73
      -
 
-In both revisions the report gives "28 of 30 caught (1 others proved equivalent, 1 set aside)" over all modules and "17 of 20 caught (3 others proved equivalent)" in control logic, and notes 20 mutants (21 in the eco revision) set aside and redrawn because each changes only the SRAMs' idle pins, unused reads or the order of words, or scan mode. One mutant of the eco revision fell in the ECO's new logic, a bit of the pointer's increment in ``update_engine.sv`` inverted, and test=chains,then=victim caught it. The line and branch of request_sender that raise a request which had to wait at its start for the previous acknowledge to fall, unreached in release 1.0, are now reached by software_go_after_mgmt_reset.
+In both revisions the report gives "29 of 30 caught (1 others proved equivalent, 1 set aside)" over all modules and "19 of 20 caught (3 others proved equivalent)" in control logic, and notes 20 mutants (21 in the eco revision) set aside and redrawn because each changes only the SRAMs' idle pins, unused reads or the order of words, or scan mode. One mutant of the eco revision fell in the ECO's new logic, a bit of the pointer's increment in ``update_engine.sv`` inverted, and test=chains,then=victim caught it. The line and branch of request_sender that raise a request which had to wait at its start for the previous acknowledge to fall, unreached in release 1.0, are now reached by software_go_after_mgmt_reset.
 
-Of the six mutants that survived in release 1.0, the read-range mutant is now caught by test=windows. Five survive in both revisions, each with a rule or a reason:
+Of the six mutants that survived in release 1.0, the read-range mutant is caught by test=windows (Read beyond the last way), and the snapshot, read-confirm and stale-acknowledge mutants by the request timing sections (Request timing). Two survive the check in both revisions. Each changes no port, and each is proved equivalent to the design by open tools, because the equivalence checker gave no answer on either:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run fails, and what stands in
+     - Why no run fails
+     - Proof
    * - request_receiver (flush): request stuck at 1 in the acknowledge
-     - an extra acknowledge pulse, only for a flush that ends in the cycle in which the core sees its request fall at a management reset, which the management side does not take; the handshake rules catch it
-   * - request_sender (software learn): stale-acknowledge flag stuck at 0
-     - a request started in the first cycle after a management reset rises one mgmt_clk cycle earlier; the handshake rules catch it
+     - an extra acknowledge pulse for a flush whose work ends in the cycle in which the core sees its request fall at a management reset, which ends before the next mgmt_clk edge
+     - ``make handshake-proof``, for the flush handshake under the interface's clocks, with the rest of the design argued from the RTL's connections (Flush acknowledge)
    * - update_engine: ``phase == STEP`` stuck at 1 in the step's end
-     - outside STEP the term reaches only the clear of flight_valid, which is 1 only in ADVANCE, where the row register still holds a full row, so it changes nothing from reset on; its proof gave no answer (see Step end)
-   * - request_sender (snapshot): ``!core_reset_seen`` stuck at 0 at the request's start
-     - the request rises one mgmt_clk cycle after the edge that takes its go write, so the capture happens later, which the interface does not fix; the handshake rules catch it
-   * - request_receiver (read window): confirm count compare inverted
-     - the core starts every read after one cycle of confirmation instead of three, a timing that the interface does not fix; the handshake rules catch it
+     - outside STEP the term reaches only the clear of flight_valid, which is 1 only in ADVANCE, where the row register still holds a full row
+     - ``make mutant-proof-open``, at the top, in both revisions (Step end)
 
-The four handshake mutants break a rule of the request handshake but change no port. The sign-off mutants check cannot count them as caught: it simulates a flattened copy of the design with its internal nets renamed and its assertions left out, in which no request_sender or request_receiver is left for a rule to be bound to, and its design check refuses a bind in the bench (bench/inside). A run of ``signoff run signoff/horcajo_em.toml --only lock,design,bench,mutants,coverage -j 2`` with ``tb/horcajo_em_handshake_rules.sv`` added to the bench files in design.json failed the design check on the two bind statements, passed the bench, and listed mutants 5, 8, 105 and 108 among the survivors as before. The own check handshake_rules stands in for the sign-off check on these four.
+The sign-off mutants check cannot count a proof, and a proof that it makes itself is one of about a minute, which neither mutant finished. It still lists both as survivors.
+
+The handshake rules (Handshake rules) break on all four handshake mutants, but the sign-off mutants check cannot count a broken rule: it simulates a flattened copy of the design with its internal nets renamed and its assertions left out, and its design check refuses a bind in the bench (bench/inside). A run of ``signoff run signoff/horcajo_em.toml --only lock,design,bench,mutants,coverage -j 2`` with ``tb/horcajo_em_handshake_rules.sv`` added to the bench files in design.json failed the design check on the two bind statements. Three of the four are now caught at the ports, where the interface fixes the timing that they move.
 
 Read beyond the last way
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -489,7 +488,7 @@ Weaknesses
 - A request started in the short window after the core leaves reset, while STATUS.core_reset is still 1, is not tested, since its timing cannot be pinned at the ports.
 - The bench was run at five and six ways only. The eco revision's bench was run at six ways only, so the skip in way 0 after the last way was seen only after way 5.
 - Two chains end in a bucket with two free slots: one of one move that ends in way 1 with slots 1 and 3 free, and one of three moves that ends in way 3 with slots 0 and 2 free. The other four pairs of free slots, and a chain that ends with two free slots in way 2, 4 or 5, or in way 0 after it has wrapped round, are not tested, in the bench or in the reference model's test, which has the one-move case only.
-- Five mutants of the sign-off draw survive in both revisions. The four handshake mutants are caught only by the handshake rules, which the sign-off mutants check cannot count, and the handshake faults of ``make handshake-rules-fault`` change every instance of a module, not the one instance of the draw. The hand-applied mutants of one instance were run from a build folder.
+- Two mutants of the sign-off draw survive the check in both revisions, and stand on proofs that open tools made outside CI. The handshake faults of ``make handshake-rules-fault`` change every instance of a module, not the one instance of the draw, and the hand-applied mutants of one instance were run from a build folder.
 - The step-end mutant of update_engine has no test. Its proof (``make mutant-proof-open``) was made by open tools, because the equivalence checker gave no answer, and holds in a model that sees the synchronizers at zero delay, takes any memory read as possible and starts both copies from the same state after reset. Registers that no reset sets start equal in both copies there, so a difference that the two copies could take into them in the two clk edges before the core reset reaches them is not covered. The not-equivalent patch parts the copies in the first step. A patch that parts them only during a chain (``step_end_grant_mutant.patch``) ended undecided after 900 s, so that the proof was not seen to find a difference that lies deeper than the sweep after reset.
 - The flush acknowledge mutant is proved equivalent for the flush handshake subsystem only. That nothing outside it differs rests on the RTL's connections, read by hand. The proof's clock model places edges on half clk periods and takes a synchronizer as resolving to the old or the new value, and ``make handshake-proof`` is not part of CI.
 - A read beyond the last way is checked against the sweep of a flush only, not against a chain, and STATUS.engine_busy is not read during it.
