@@ -1,6 +1,34 @@
 Releases
 ========
 
+Release 1.0.2
+-------------
+
+Release 1.0.2 keeps both layouts of release 1.0 and changes the testbench, the interface document, the proofs outside CI, the documents and the records. ``make signoff`` from an empty build folder at commit c7c832a rebuilt both revisions with the RTL, constraints and flow scripts of release 1.0 and gave SIGNOFF PASS (--release) for the base and the eco revision, with every own check passing (runs/ record 11). Both revisions are signed off at c7c832a, which holds the release's commits 031fa57, 5795ae3, 196b11c and c7c832a. The later commits change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The clk edge at which the core acts on SNAPSHOT, SW_GO and READ_GO is stated, counted from the mgmt_clk edge that takes the write, with the first frame after a management reset. The bench checks those edges at the ports. The snapshot, read-confirm and stale-acknowledge mutants are caught in both revisions (29 of 30 over all modules, 19 of 20 in control logic).
+     - ``doc/interface.rst`` (Requests to the core), test=windows, test=mgmt_reset
+   * - The step-end mutant is proved equivalent to the design at the top, in both revisions, by open tools, and a patch that moves entries differently is shown different.
+     - ``make mutant-proof-open``
+   * - The flush acknowledge mutant is proved equivalent within the flush handshake under the interface's clocks, and the proof ends in a trace on four bad inputs.
+     - ``make handshake-proof``, ``make handshake-proof-fault``
+   * - The Murphi models were run again, with each model's outcome, states and time.
+     - ``doc/models.rst``
+
+What the release does not settle:
+
+- The sign-off mutants check still lists the two survivors, 5 (flush acknowledge) and 93 (step end), in both revisions: it cannot count a proof made outside it. The equivalence checker gave no answer on either, so the proofs come from open tools (``tools/README.rst``) and are not part of CI.
+- The flush proof covers the flush handshake subsystem. That nothing outside it differs rests on the RTL's connections, read by hand. The proof's clock model places edges on half clk periods.
+- A patch that parts from the design only during a chain ended undecided in the open-tool proof after 900 s, so that proof was not seen to find a difference that lies deep in a chain.
+- The bench runs in zero-delay simulation, so of each pair of edges that the interface allows for a request, only the earlier was seen.
+- The Murphi models are outside CI and were last run at commit ea3643d, whose models are those of c7c832a (``doc/models.rst``).
+- The other items that release 1.0 leaves open are unchanged.
+
 Release 1.0.1
 -------------
 
