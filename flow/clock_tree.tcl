@@ -71,6 +71,15 @@ foreach sram $srams {
 detailed_placement
 check_placement -verbose
 
+# the lp revision's chains, stitched again by leaf
+if {$lp} {
+    set scan_arrival_step 4.0
+    source flow/scan_reorder.tcl
+    estimate_parasitics -placement
+    reorder_chains $block $scan_chains [concat [lrepeat [expr {$scan_chains - 1}] clk] mgmt_clk] $build/scan_chains.txt \
+        $scan_arrival_step
+}
+
 report_clock_skew
 report_clock_latency
 report_stage clock_tree

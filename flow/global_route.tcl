@@ -19,14 +19,21 @@ repair_timing -setup -setup_margin $route_setup_margin
 set loop [relocation_nets]
 pad_sram_hold $loop $route_hold_margin $hold_setup_reserve 6
 hold_loop $loop 1
+free_hold_cells 1
 repair_hold_missed $route_hold_margin
+free_hold_cells 0
 hold_loop $loop 0
 detailed_placement
 check_placement -verbose
 
 # Routed again in full: an incremental update after the repairs left edges over their adjusted capacity.
-# The router writes its report only where edges overflow.
+# The router writes its report only where edges overflow, and it would write the first route's markers again, so
+# those are cleared.
 file delete $build/reports/global_route_congestion.rpt
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $first_markers
+}
 global_route -congestion_iterations $route_iterations -congestion_report_file $build/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 

@@ -14,7 +14,9 @@ set loop [relocation_nets]
 pad_loop_scan_hold $loop $eco_hold_margin
 pad_port_scan_hold $port_hold_margin
 hold_loop $loop 1
-repair_routed $rules $eco_setup_margin $eco_hold_margin $slew_margin $cap_margin {*}$signal_layers
+free_hold_cells 1
+repair_routed $rules $eco_setup_margin $eco_hold_margin $slew_margin $cap_margin {*}$signal_layers $lp
+free_hold_cells 0
 hold_loop $loop 0
 
 check_routed $build/reports/route_eco_drc.rpt

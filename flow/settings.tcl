@@ -1,5 +1,12 @@
 set design horcajo_em
 set build $::env(BUILD_DIR)
+# The layout revision: base, eco (the ECO on the base's routed database, which takes the base's settings) or lp,
+# the low-power layout of the base RTL, whose own settings are collected at the end of this file.
+set revision base
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
+    set revision $::env(REVISION)
+}
+set lp [expr {$revision eq "lp"}]
 # the layout tool's own commands, named by the make include
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
@@ -112,6 +119,20 @@ set fill_cells [concat {*}[lmap vt {L R SL} {
     list DECAPx10_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }]]
 set physical_cells [concat $fill_cells TAPCELL_ASAP7_75t_L]
+
+# lp revision
+# Hold is padded with the kit's delay cells, which give two to three times a BUFx2's delay for each cell and
+# about twice for each um2; the platform's bar on *xp* cells is lifted for them during hold repair only.
+# The hold cells are listed from the shortest delay to the longest, with each one's delay in ps for a light load
+# at the fast and the slow corner, from the kit's Liberty tables.
+if {$lp} {
+    set hold_cells {
+        HB1xp67_ASAP7_75t_R 13 27
+        HB2xp67_ASAP7_75t_R 20 41
+        HB3xp67_ASAP7_75t_R 28 57
+        HB4xp67_ASAP7_75t_R 37 74
+    }
+}
 
 proc load_libraries {} {
     foreach lib $::slow_libs {

@@ -72,6 +72,35 @@ proc hold_pad_pin {pin loop setup_reserve} {
     return $best
 }
 
+# The cell that pads a hold miss of deficit ps at a pin. The base pads with
+# hold_buffer. The lp revision takes the shortest of its delay cells that covers the deficit at the fast corner,
+# unless its delay at the slow corner would take the pin's setup slack under the reserve; then the longest that
+# keeps the reserve, and at least the shortest.
+proc hold_pad_cell {deficit pin reserve} {
+    if {!$::lp} { return $::hold_buffer }
+    set setup_slack [get_property $pin slack_max]
+    if {![string is double -strict $setup_slack]} { set setup_slack 1e9 }
+    set chosen ""
+    foreach {cell fast slow} $::hold_cells {
+        if {$chosen ne "" && $slow > $setup_slack - $reserve} break
+        set chosen $cell
+        if {$fast >= $deficit} break
+    }
+    return $chosen
+}
+
+# In the lp revision the delay cells are free for the hold repairs, and barred again after them.
+proc free_hold_cells {free} {
+    if {!$::lp} return
+    set cells {}
+    foreach {cell fast slow} $::hold_cells { lappend cells $cell }
+    if {$free} {
+        unset_dont_use $cells
+    } else {
+        set_dont_use $cells
+    }
+}
+
 # hold into the SRAMs
 # Each buffer goes on the first pin of the short path, counted back from the SRAM, that is off the relocation loop,
 # so that the loop from the row registers to the address pins keeps its time. The write data and enables are padded
@@ -82,6 +111,7 @@ proc pad_sram_hold {loop margin setup_reserve rounds} {
     set inserted 0
     for {set round 0} {$round < $rounds} {incr round} {
         set targets {}
+        set deficits {}
         set missing 0
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] ne $::sram_master} continue
@@ -95,13 +125,19 @@ proc pad_sram_hold {loop margin setup_reserve rounds} {
                     puts "sram hold: no pin off the loop to pad for [get_full_name $pin]"
                     continue
                 }
-                dict set targets [get_full_name $target] $target
+                set name [get_full_name $target]
+                set deficit [expr {$margin - [get_property $pin slack_min]}]
+                if {![dict exists $targets $name] || [dict get $deficits $name] < $deficit} {
+                    dict set deficits $name $deficit
+                }
+                dict set targets $name $target
             }
         }
         puts "sram hold: round $round, $missing SRAM pins under $margin ps, [dict size $targets] pads"
         if {![dict size $targets]} break
         dict for {name target} $targets {
-            insert_buffer -buffer_cell $::hold_buffer -load_pins [list $target] -buffer_name sram_hold -net_name sram_hold
+            set cell [hold_pad_cell [dict get $deficits $name] $target $setup_reserve]
+            insert_buffer -buffer_cell $cell -load_pins [list $target] -buffer_name sram_hold -net_name sram_hold
             incr inserted
         }
         estimate_parasitics -placement
@@ -129,8 +165,10 @@ proc pad_loop_scan_hold {loop margin} {
         foreach iterm [$net getITerms] {
             if {[[$iterm getMTerm] getName] ne "SI"} continue
             set pin [sta::find_pin [[$iterm getInst] getName]/SI]
-            if {[get_property $pin slack_min] >= $margin} continue
-            insert_buffer -buffer_cell $::hold_buffer -load_pins [list $pin] -buffer_name loop_scan_hold -net_name loop_scan_hold
+            set slack [get_property $pin slack_min]
+            if {$slack >= $margin} continue
+            set cell [hold_pad_cell [expr {$margin - $slack}] $pin 0]
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name loop_scan_hold -net_name loop_scan_hold
             incr padded
         }
     }
@@ -153,8 +191,10 @@ proc pad_port_scan_hold {margin} {
                 set inst [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     set pin [sta::find_pin [$inst getName]/SI]
-                    if {[get_property $pin slack_min] < $margin} {
-                        insert_buffer -buffer_cell $::hold_buffer -load_pins [list $pin] -buffer_name port_scan_hold -net_name port_scan_hold
+                    set slack [get_property $pin slack_min]
+                    if {$slack < $margin} {
+                        set cell [hold_pad_cell [expr {$margin - $slack}] $pin 0]
+                        insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name port_scan_hold -net_name port_scan_hold
                         incr padded
                     }
                 } elseif {[string match BUF* [[$inst getMaster] getName]]} {

@@ -43,7 +43,9 @@ pad_sram_hold $loop $tree_hold_margin $hold_setup_reserve 12
 repair_timing -setup -setup_margin $tree_setup_margin
 set loop [relocation_nets]
 hold_loop $loop 1
+free_hold_cells 1
 repair_timing -hold -hold_margin $tree_hold_margin
+free_hold_cells 0
 hold_loop $loop 0
 detailed_placement
 check_placement -verbose
