@@ -11,6 +11,7 @@ include tools/tools.mk
 
 # RTL from design.json, or from the patched copy's for the eco revision, else the packages and then the rest of rtl/
 REVISION ?= base
+export REVISION
 ECO_SOURCE ?= build/eco/source
 DESIGN_JSON = $(if $(filter eco,$(REVISION)),$(ECO_SOURCE)/design.json,design.json)
 RTL_FILES ?= $(shell if [ -f $(DESIGN_JSON) ]; then \
@@ -114,6 +115,7 @@ layout-picture: detail_route
 views: gds timing_view_slow timing_view_typical timing_view_fast
 	$(call stage,views,$(STAMPS)/finish flow/views.tcl,$(BUILD)/views/$(DESIGN).spef,$(LAYOUT) flow/views.tcl)
 	@cp $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).gds
+	@cp $(BUILD)/scan_chains.txt $(BUILD)/views/$(DESIGN)_scan_chains.txt
 	@ls $(BUILD)/views
 
 timing_view_%: finish
@@ -140,14 +142,17 @@ view-arcs-fault:
 	    > $(VIEW_ARCS_DIR)/planted.log 2>&1; then echo "view_arcs passed views with a planted arc"; exit 1; fi
 	@grep "result_valid\|^CHECK" $(VIEW_ARCS_DIR)/planted.log
 
-# the whole sign-off of both revisions: the base, then the ECO on the base's routed database
+# the whole sign-off of the three revisions: the base, the ECO on the base's routed database, and the low-power
+# layout of the base RTL, which is judged against the base's pins, outline and straps
+LP_BUILD ?= build/lp
 .PHONY: signoff-revision eco
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-revision || status=1; \
 	$(MAKE) --no-print-directory eco-source && \
 	$(MAKE) --no-print-directory signoff-revision REVISION=eco BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) || status=1; \
-	grep -h "^revision " $(BUILD)/logs/verdict.txt $(ECO_BUILD)/logs/verdict.txt; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=lp BUILD=$(LP_BUILD) BASE_BUILD=$(BUILD) || status=1; \
+	grep -h "^revision " $(BUILD)/logs/verdict.txt $(ECO_BUILD)/logs/verdict.txt $(LP_BUILD)/logs/verdict.txt; \
 	exit $$status
 
 # one revision: layout to GDS and views, the sign-off command, then the project's own checks
