@@ -121,6 +121,13 @@ views: gds timing_view_slow timing_view_typical timing_view_fast
 timing_view_%: finish
 	$(call stage,timing_view_$*,$(STAMPS)/finish $(SDC_FILES) $(LAYOUT_HOOKS) flow/timing_view.tcl,$(BUILD)/views/$(DESIGN)_$*.lib,VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl)
 
+# this revision's abstract and timing views against the base's, for a drop-in at the chip
+VIEW_DROPIN = $(call own_check,$(OWN_CHECKS),view_dropin.py) $(BASE_BUILD)/views $(BUILD)/views
+
+.PHONY: view-dropin
+view-dropin:
+	@$(VIEW_DROPIN)
+
 # port arcs of each corner's timing view against the routed block, in sessions of their own
 VIEW_ARCS_DIR ?= $(BUILD)/view_arcs
 .PHONY: view-arcs view-arcs-fault
