@@ -124,9 +124,25 @@ timing_view_%: finish
 # this revision's abstract and timing views against the base's, for a drop-in at the chip
 VIEW_DROPIN = $(call own_check,$(OWN_CHECKS),view_dropin.py) $(BASE_BUILD)/views $(BUILD)/views
 
-.PHONY: view-dropin
+.PHONY: view-dropin view-dropin-fault
 view-dropin:
 	@$(VIEW_DROPIN)
+
+# The check must fail on copies of the base's views with a pin shape moved by one track, an obstruction dropped or
+# an arc removed, and must fail, not pass, on a missing input.
+define dropin_planted
+	$(call planted,view_dropin,$(call own_check,$(FAULTS),view_dropin.py) $(BASE_BUILD)/views \
+	    $(FAULTS)/view_dropin/$(1)/views,view_dropin.py)
+	@grep -q "^view_dropin: $(2)" $(FAULTS)/view_dropin.log || { echo "view_dropin did not name $(1)"; exit 1; }
+endef
+
+view-dropin-fault:
+	@mkdir -p $(FAULTS)
+	@python3 tests/cases/plant_view_dropin.py $(BASE_BUILD)/views $(FAULTS)/view_dropin
+	$(call dropin_planted,pin_moved,lef: pin result_valid shapes differ)
+	$(call dropin_planted,obstruction_dropped,lef: obstruction on M5 differs)
+	$(call dropin_planted,arc_removed,typical: pin learn_valid arc hold_rising from clk only in the base)
+	@echo "view-dropin-fault: the check failed on each planted fault and on a missing input"
 
 # port arcs of each corner's timing view against the routed block, in sessions of their own
 VIEW_ARCS_DIR ?= $(BUILD)/view_arcs
