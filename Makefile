@@ -128,6 +128,12 @@ VIEW_DROPIN = $(call own_check,$(OWN_CHECKS),view_dropin.py) $(BASE_BUILD)/views
 view-dropin:
 	@$(VIEW_DROPIN)
 
+# The lp revision must replace the base at the chip. A failure here stops own-checks before its other checks run.
+ifeq ($(REVISION),lp)
+own-checks: view-dropin
+view-dropin: views
+endif
+
 # The check must fail on copies of the base's views with a pin shape moved by one track, an obstruction dropped or
 # an arc removed, and must fail, not pass, on a missing input.
 define dropin_planted
