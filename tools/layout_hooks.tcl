@@ -15,11 +15,9 @@ proc time_extracted {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
 
-# repair on extracted wires, with the router's rounds and a new extraction after each; with recover, the first
-# round also gives setup slack above the margin back as area
-proc repair_routed {rules setup_margin hold_margin slew_margin cap_margin bottom_layer top_layer {recover 0}} {
-    set options [expr {$recover ? {-recover} : {}}]
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$options \
+# repair on extracted wires, with the router's rounds and a new extraction after each
+proc repair_routed {rules setup_margin hold_margin slew_margin cap_margin bottom_layer top_layer} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] \
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
         -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
