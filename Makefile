@@ -419,7 +419,7 @@ IDLE_POWER = $(call own_check,$(OWN_CHECKS),idle_power.py) $(BUILD)/final.v $(BU
 HANDSHAKE_RULES = $(call own_check,$(OWN_CHECKS),handshake_rules.py) $(DESIGN_JSON)
 
 .PHONY: xcheck scan-shift slvt-share outline idle-power handshake-rules own-checks check-faults grid-frozen-fault \
-    handshake-rules-fault
+    handshake-rules-fault power-breakdown power-breakdown-fault
 
 xcheck: finish
 	@$(XCHECK)
@@ -435,6 +435,25 @@ outline: pdn
 
 idle-power: views
 	@$(IDLE_POWER)
+
+# Standard-cell area and power by class, over the full-load and idle windows that idle-power leaves in its work
+# folder. It depends on no stage, so that it never rebuilds the layout it reads.
+POWER_WINDOWS ?= $(OWN_CHECKS)/idle_power_final
+power_breakdown = $(call own_check,$(1),power_breakdown.py) $(BUILD)/final.v $(BUILD)/views/$(DESIGN).spef
+
+power-breakdown:
+	@for window in full idle; do $(call power_breakdown,$(OWN_CHECKS)) $(POWER_WINDOWS)/$$window.vcd || exit 1; echo; done
+
+# The breakdown must stop on a missing activity file and on one that names none of the netlist's cells.
+power-breakdown-fault:
+	@mkdir -p $(FAULTS)
+	@sed '4,$$ s/^\$$scope module \(.*\) \$$end/$$scope module \1_other $$end/' $(POWER_WINDOWS)/idle.vcd \
+	    > $(FAULTS)/other_cells.vcd
+	@for activity in $(FAULTS)/missing.vcd $(FAULTS)/other_cells.vcd; do \
+	    if $(call power_breakdown,$(FAULTS)) $$activity > $(FAULTS)/power_breakdown.log 2>&1; then \
+	        cat $(FAULTS)/power_breakdown.log; echo "power_breakdown gave figures for $$activity"; exit 1; fi; \
+	    cat $(FAULTS)/power_breakdown.log; \
+	done
 
 # RTL only, so it needs no layout and runs on every landing as well
 handshake-rules:
