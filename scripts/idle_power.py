@@ -52,18 +52,33 @@ def power(netlist, spef, activity, log):
         raise CheckError(f"power analysis of {activity.name} still running after 1200 s")
     log.write_text(result.stdout)
     groups = dict(re.findall(r"^(\w+)\s+\S+\s+\S+\s+\S+\s+(\S+)\s+[\d.]+%$", result.stdout, re.M))
+    leakage = dict(re.findall(r"^(\w+)\s+\S+\s+\S+\s+(\S+)\s+\S+\s+[\d.]+%$", result.stdout, re.M))
     annotated = re.search(r"^Annotated (\d+) pin activities", result.stdout, re.M)
     unannotated = re.search(r"^Found (\d+) unannotated drivers\.\n((?: \S+\n)*)", result.stdout, re.M)
     if result.returncode or not annotated or not unannotated or any(g not in groups for g in (*STANDARD_GROUPS, "Total")):
         raise CheckError(f"power analysis of {activity.name} ended without its report (exit {result.returncode}), "
                          f"see {log}")
-    return (sum(float(groups[group]) for group in STANDARD_GROUPS), int(annotated.group(1)),
+    return (sum(float(groups[group]) for group in STANDARD_GROUPS),
+            sum(float(leakage[group]) for group in STANDARD_GROUPS), int(annotated.group(1)),
             unannotated.group(2).split())
+
+
+# bars of a revision on top of the idle share, in mW, unset for the others
+def bar(name):
+    value = os.environ.get(name, "")
+    if not value:
+        return None
+    try:
+        return float(value)
+    except ValueError:
+        raise CheckError(f"{name} is {value!r}, not a power in mW")
 
 
 def check():
     netlist = need(sys.argv[1])
     spef = need(sys.argv[2])
+    full_max = bar("POWER_FULL_MAX_MW")
+    idle_max = bar("POWER_IDLE_MAX_MW")
     folder = work_folder(f"idle_power_{netlist.stem}")
     models = cell_models(folder / "cells")
     packages = [need(name) for name in rtl_files() if name.name.endswith("_pkg.sv")]
@@ -88,8 +103,10 @@ def check():
         raise CheckError(f"{len(missing)} nets of the netlist are not in the dump, such as {missing[:3]}")
 
     results = {}
+    leakage = {}
     for name, start, end in windows:
-        milliwatts, annotated, unannotated = power(netlist, spef, folder / f"{name}.vcd", folder / f"{name}.log")
+        milliwatts, leakage[name], annotated, unannotated = power(netlist, spef, folder / f"{name}.vcd",
+                                                                  folder / f"{name}.log")
         if annotated < pins:
             raise CheckError(f"only {annotated} of {pins} pins took activity from the {name} window")
         loaded = undriven_loads(netlist, unannotated)
@@ -98,10 +115,22 @@ def check():
         results[name] = milliwatts * 1000.0
 
     ratio = 100.0 * results["idle"] / results["full"]
-    figure = (f"idle {results['idle']:.2f} mW over full load {results['full']:.2f} mW = {ratio:.1f}% "
-              f"(standard cells, typical corner, windows {full_start:.0f} to {full_end:.0f} ns and "
-              f"{idle_start:.0f} to {idle_end:.0f} ns; limit {LIMIT:.0f}%)")
-    return ratio <= LIMIT, figure
+    leakage_share = 100.0 * leakage["full"] * 1000.0 / results["full"]
+    limits = [f"{LIMIT:.0f}%"]
+    over = [] if ratio <= LIMIT else [f"idle share {ratio:.1f}%"]
+    for name, label, maximum in (("full", "full load", full_max), ("idle", "idle", idle_max)):
+        if maximum is None:
+            continue
+        limits.append(f"{label} {maximum:.2f} mW")
+        if results[name] > maximum:
+            over.append(f"{label} {results[name]:.2f} mW")
+    figure = (f"idle {results['idle']:.2f} mW over full load {results['full']:.2f} mW = {ratio:.1f}%, "
+              f"leakage {leakage_share:.2f}% of full load (standard cells, typical corner, windows "
+              f"{full_start:.0f} to {full_end:.0f} ns and {idle_start:.0f} to {idle_end:.0f} ns; "
+              f"limit{'s' if len(limits) > 1 else ''} {', '.join(limits)})")
+    if over:
+        figure += f"; over the limit: {', '.join(over)}"
+    return not over, figure
 
 
 main("idle_power", check)
