@@ -27,6 +27,9 @@ FLOORPLAN_CHECK = laypnr -exit -no_init -threads $(THREADS)
 # power of the netlist over the workload's windows: laypnr, on an OpenROAD-Tcl script
 POWER_ANALYSIS = laypnr -exit -no_init -threads $(THREADS)
 
+# hold buffers and clock tree buffers of a routed database: laypnr, on an OpenROAD-Tcl script
+HOLD_BUFFER_REPORT = laypnr -exit -no_init -threads $(THREADS)
+
 # timing views against the routed block: laypnr, on an OpenROAD-Tcl script, one session a corner and side
 VIEW_ARCS = BUILD_DIR=$(BUILD) laypnr -exit -no_init -threads $(THREADS)
 
