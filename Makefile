@@ -409,17 +409,25 @@ OWN_CHECKS := $(BUILD)/own_checks
 FAULTS := $(BUILD)/faults
 own_check = BUILD_DIR=$(BUILD) CHECK_DIR=$(1) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
             FOUR_STATE_SIM="$(FOUR_STATE_SIM)" POWER_ANALYSIS="$(POWER_ANALYSIS)" \
-            FLOORPLAN_CHECK="$(FLOORPLAN_CHECK)" python3 scripts/$(2)
+            FLOORPLAN_CHECK="$(FLOORPLAN_CHECK)" HOLD_BUFFER_REPORT="$(HOLD_BUFFER_REPORT)" python3 scripts/$(2)
 XCHECK = $(call own_check,$(OWN_CHECKS),xcheck.py) $(BUILD)/final.v
 SCAN_SHIFT = $(call own_check,$(OWN_CHECKS),scan_shift.py) $(BUILD)/final.v $(BUILD)/scan_chains.txt
 SLVT_SHARE = $(call own_check,$(OWN_CHECKS),slvt_share.py) $(BUILD)/final.v
 OUTLINE = $(call own_check,$(OWN_CHECKS),outline.py) $(if $(filter eco,$(REVISION)),$(BASE_BUILD),$(BUILD))/pdn.def
 GRID_FROZEN = $(call own_check,$(OWN_CHECKS),grid_frozen.py) $(BASE_BUILD)/final.def $(BUILD)/final.def
-IDLE_POWER = $(call own_check,$(OWN_CHECKS),idle_power.py) $(BUILD)/final.v $(BUILD)/views/$(DESIGN).spef
+
+# The lp revision's own targets, held on top of the specification's. The other revisions get empty bars.
+HOLD_BUFFERS_MAX_lp := 1266
+POWER_FULL_MAX_MW_lp := 8.75
+POWER_IDLE_MAX_MW_lp := 1.16
+IDLE_POWER = POWER_FULL_MAX_MW=$(POWER_FULL_MAX_MW_$(REVISION)) POWER_IDLE_MAX_MW=$(POWER_IDLE_MAX_MW_$(REVISION)) \
+             $(call own_check,$(OWN_CHECKS),idle_power.py) $(BUILD)/final.v $(BUILD)/views/$(DESIGN).spef
+HOLD_BUFFERS = HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_$(REVISION)) $(call own_check,$(OWN_CHECKS),hold_buffers.py) \
+               $(BUILD)/final.odb
 HANDSHAKE_RULES = $(call own_check,$(OWN_CHECKS),handshake_rules.py) $(DESIGN_JSON)
 
-.PHONY: xcheck scan-shift slvt-share outline idle-power handshake-rules own-checks check-faults grid-frozen-fault \
-    handshake-rules-fault power-breakdown power-breakdown-fault
+.PHONY: xcheck scan-shift slvt-share outline idle-power hold-buffers handshake-rules own-checks check-faults \
+    grid-frozen-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault
 
 xcheck: finish
 	@$(XCHECK)
@@ -455,6 +463,9 @@ power-breakdown-fault:
 	    cat $(FAULTS)/power_breakdown.log; \
 	done
 
+hold-buffers: finish
+	@$(HOLD_BUFFERS)
+
 # RTL only, so it needs no layout and runs on every landing as well
 handshake-rules:
 	@$(HANDSHAKE_RULES)
@@ -466,6 +477,7 @@ own-checks: views
 	$(SLVT_SHARE) || status=1; \
 	$(OUTLINE) || status=1; \
 	$(IDLE_POWER) || status=1; \
+	$(HOLD_BUFFERS) || status=1; \
 	$(HANDSHAKE_RULES) || status=1; \
 	$(if $(filter eco,$(REVISION)),$(GRID_FROZEN) || status=1;) \
 	exit $$status
@@ -485,6 +497,15 @@ grid-frozen-fault:
 	@mkdir -p $(FAULTS)
 	@python3 tests/cases/plant_grid_fault.py $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def
 	$(call planted,grid_frozen,$(call own_check,$(FAULTS),grid_frozen.py) $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def,grid_frozen.py)
+
+# The hold buffer count must fail on a copy of the routed database with one buffer more than the lp revision's
+# limit planted ahead of register inputs, judged against that limit. The copy exceeds it whatever the revision.
+hold-buffers-fault:
+	@mkdir -p $(FAULTS)
+	@PLANT_DIR=$(FAULTS) HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_lp) $(LAYOUT) tests/cases/plant_hold_buffers.tcl \
+	    > $(FAULTS)/plant_hold_buffers.log 2>&1 || { tail -20 $(FAULTS)/plant_hold_buffers.log; exit 1; }
+	$(call planted,hold_buffers,HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_lp) $(call own_check,$(FAULTS),hold_buffers.py) \
+	    $(FAULTS)/hold_planted.odb,hold_buffers.py)
 
 # The handshake rules must fail on each copy of the RTL with one of the four handshake faults of tests/cases in it.
 HANDSHAKE_FAULTS := ack_without_request stale_ack_ignored request_late confirm_too_early
@@ -508,6 +529,7 @@ check-faults: views
 	$(call planted,outline,$(call own_check,$(FAULTS),outline.py) $(FAULTS)/wider_outline.def,outline.py)
 	$(call planted,idle_power,$(call own_check,$(FAULTS),idle_power.py) $(FAULTS)/counter_at_idle.v \
 	    $(BUILD)/views/$(DESIGN).spef,idle_power.py)
+	@$(MAKE) --no-print-directory hold-buffers-fault
 	@echo "check-faults: every check failed on its planted fault and on a missing input"
 
 versions:
