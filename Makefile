@@ -121,18 +121,14 @@ views: gds timing_view_slow timing_view_typical timing_view_fast
 timing_view_%: finish
 	$(call stage,timing_view_$*,$(STAMPS)/finish $(SDC_FILES) $(LAYOUT_HOOKS) flow/timing_view.tcl,$(BUILD)/views/$(DESIGN)_$*.lib,VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl)
 
-# this revision's abstract and timing views against the base's, for a drop-in at the chip
+# this revision's abstract and timing views against the base's, for a drop-in at the chip; the lp revision runs it
+# among its own checks
 VIEW_DROPIN = $(call own_check,$(OWN_CHECKS),view_dropin.py) $(BASE_BUILD)/views $(BUILD)/views
 
 .PHONY: view-dropin view-dropin-fault
 view-dropin:
 	@$(VIEW_DROPIN)
 
-# The lp revision must replace the base at the chip. A failure here stops own-checks before its other checks run.
-ifeq ($(REVISION),lp)
-own-checks: view-dropin
-view-dropin: views
-endif
 
 # The check must fail on copies of the base's views with a pin shape moved by one track, an obstruction dropped or
 # an arc removed, and must fail, not pass, on a missing input.
@@ -479,7 +475,8 @@ own-checks: views
 	$(IDLE_POWER) || status=1; \
 	$(HOLD_BUFFERS) || status=1; \
 	$(HANDSHAKE_RULES) || status=1; \
-	$(if $(filter eco,$(REVISION)),$(GRID_FROZEN) || status=1;) \
+	$(if $(filter eco lp,$(REVISION)),$(GRID_FROZEN) || status=1;) \
+	$(if $(filter lp,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
 	exit $$status
 
 # Each check must fail on a copy of the layout with a fault planted in it, and must fail, not pass, on a missing input.
