@@ -17,6 +17,12 @@ foreach sram $srams {
     [$sram findITerm clk] disconnect
 }
 
+# The tree builder sizes the clock gates to drive their branches, and takes SLVT ones where it can. A gate switches
+# at every edge of its clock, and an SLVT cell takes about half as much again of internal energy for each edge as
+# an LVT one, so the lp revision keeps its gates out of SLVT.
+if {$lp} {
+    set_dont_use {ICG*_ASAP7_75t_SL}
+}
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew
 
 # SRAMs one level above the leaves

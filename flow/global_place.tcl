@@ -21,7 +21,35 @@ foreach swire [[$block findNet VDD] getSWires] {
 }
 puts "global place: [llength $screens] density screens at $screen_density%"
 
+# The lp revision packs its cells closer, for shorter wires: wire capacitance switching is over half the block's
+# power.
+if {$lp} {
+    set place_density 0.52
+}
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# room for the victim-choice ECO
+# The denser placement would crowd the square around the engine's victim-choice registers that is kept for the
+# ECO, so the lp revision places again with a screen 1 um wider than that square on each side, held to 30%, the
+# base's density there.
+if {$lp} {
+    set anchors [lmap inst [$block getInsts] {
+        expr {[regexp {^u_engine\.(victim_slot|phase)} [$inst getName]] ? $inst : [continue]}
+    }]
+    if {![llength $anchors]} { error "no victim-choice registers (u_engine.victim_slot, u_engine.phase) found" }
+    set centre_x 0.0
+    set centre_y 0.0
+    foreach inst $anchors {
+        lassign [$inst getLocation] x y
+        set centre_x [expr {$centre_x + double($x) / $dbu / [llength $anchors]}]
+        set centre_y [expr {$centre_y + double($y) / $dbu / [llength $anchors]}]
+    }
+    set half [expr {$eco_room_size / 2.0 + 1.0}]
+    create_blockage -region [list [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] \
+        [expr {$centre_y + $half}]] -max_density 30
+    puts [format "global place: ECO room screen around (%.1f, %.1f)" $centre_x $centre_y]
+    global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+}
 
 foreach screen [$block getBlockages] {
     odb::dbBlockage_destroy $screen

@@ -7,6 +7,14 @@ set rules $platform/rcx_patterns.rules
 time_extracted $rules
 report_stage detail_route
 
+# The lp revision's cells of the low-threshold flavours go to RVT where setup keeps the routed repair's margin
+# and 10 ps more.
+if {$lp} {
+    source flow/vt_recover.tcl
+    recover_vt [expr {$eco_setup_margin + 10}] $eco_hold_margin
+    report_stage vt_recovery
+}
+
 # timing and limits on extracted wires
 # The loop's nets are held, so that this round's hold buffers land off the loop as well.
 source flow/sram_hold.tcl
@@ -15,7 +23,7 @@ pad_loop_scan_hold $loop $eco_hold_margin
 pad_port_scan_hold $port_hold_margin
 hold_loop $loop 1
 free_hold_cells 1
-repair_routed $rules $eco_setup_margin $eco_hold_margin $slew_margin $cap_margin {*}$signal_layers $lp
+repair_routed $rules $eco_setup_margin $eco_hold_margin $slew_margin $cap_margin {*}$signal_layers
 free_hold_cells 0
 hold_loop $loop 0
 
