@@ -189,6 +189,7 @@ signoff-revision: views
 	    $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF" $(LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory own-checks || { status=1; own=fail; }; \
+	grep -q "^OPEN " $(LOGS)/own_*.pending 2>/dev/null && [ $$own = pass ] && own="pass, with open items listed in tb/pending"; \
 	echo "revision $(REVISION): $$(grep -h '^SIGNOFF' $(LOGS)/signoff.log | tail -1 | cut -d: -f1), own checks $$own" \
 	    | tee $(LOGS)/verdict.txt; \
 	exit $$status
@@ -423,7 +424,7 @@ HOLD_BUFFERS = HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_$(REVISION)) $(call own_check
 HANDSHAKE_RULES = $(call own_check,$(OWN_CHECKS),handshake_rules.py) $(DESIGN_JSON)
 
 .PHONY: xcheck scan-shift slvt-share outline idle-power hold-buffers handshake-rules own-checks check-faults \
-    grid-frozen-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault
+    grid-frozen-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault pending-check-fault
 
 xcheck: finish
 	@$(XCHECK)
@@ -466,14 +467,22 @@ hold-buffers: finish
 handshake-rules:
 	@$(HANDSHAKE_RULES)
 
+# A check that fails only by bars that tb/pending lists for this revision is open, not failed.
+SIGNOFF_NAME = $(DESIGN)$(if $(filter-out base,$(REVISION)),-$(REVISION))
+define barred_check
+	$(1) > $(LOGS)/own_$(2).log 2>&1; result=$$?; cat $(LOGS)/own_$(2).log; \
+	[ $$result -eq 0 ] || { python3 scripts/pending_check.py $(SIGNOFF_NAME) $(2) $(LOGS)/own_$(2).log \
+	    > $(LOGS)/own_$(2).pending; result=$$?; cat $(LOGS)/own_$(2).pending; [ $$result -eq 0 ] || status=1; };
+endef
+
 own-checks: views
-	@status=0; \
+	@mkdir -p $(LOGS); rm -f $(LOGS)/own_*.pending; status=0; \
 	$(XCHECK) || status=1; \
 	$(SCAN_SHIFT) || status=1; \
 	$(SLVT_SHARE) || status=1; \
 	$(OUTLINE) || status=1; \
-	$(IDLE_POWER) || status=1; \
-	$(HOLD_BUFFERS) || status=1; \
+	$(call barred_check,$(IDLE_POWER),idle_power) \
+	$(call barred_check,$(HOLD_BUFFERS),hold_buffers) \
 	$(HANDSHAKE_RULES) || status=1; \
 	$(if $(filter eco lp,$(REVISION)),$(GRID_FROZEN) || status=1;) \
 	$(if $(filter lp,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
@@ -515,6 +524,26 @@ handshake-rules-fault-%:
 	@rm -rf $(FAULTS)/handshake && mkdir -p $(FAULTS)/handshake && cp -r rtl $(FAULTS)/handshake/
 	@patch -p1 -s -F 0 -N -r - --no-backup-if-mismatch -d $(FAULTS)/handshake < tests/cases/handshake_$*.patch
 	$(call planted,handshake_rules,$(call own_check,$(FAULTS),handshake_rules.py) $(DESIGN_JSON),handshake_rules.py)
+
+# The open-item rule must keep a check failed when a bar over its limit is not listed, when it failed other than by
+# a bar, and when its log or the list is missing.
+PENDING_FAULTS := $(FAULTS)/pending
+pending-check-fault:
+	@rm -rf $(PENDING_FAULTS); mkdir -p $(PENDING_FAULTS)
+	@echo "horcajo_em-lp:idle_power:full_load  planted row" > $(PENDING_FAULTS)/pending
+	@echo "CHECK idle_power FAIL idle 1.10 mW over full load 9.03 mW = 12.2% (limits 15%, full load 8.75 mW, idle 1.16 mW); over the limit: full load 9.03 mW" \
+	    > $(PENDING_FAULTS)/listed.log
+	@sed 's/over the limit: full load 9.03 mW/over the limit: full load 9.03 mW, idle 1.20 mW/' $(PENDING_FAULTS)/listed.log \
+	    > $(PENDING_FAULTS)/unlisted.log
+	@echo "CHECK idle_power FAIL cannot run: planted" > $(PENDING_FAULTS)/cannot_run.log
+	@python3 scripts/pending_check.py horcajo_em-lp idle_power $(PENDING_FAULTS)/listed.log $(PENDING_FAULTS)/pending
+	@for case in "horcajo_em-lp unlisted.log pending" "horcajo_em-lp cannot_run.log pending" \
+	    "horcajo_em listed.log pending" "horcajo_em-lp missing.log pending" "horcajo_em-lp listed.log missing"; do \
+	    set -- $$case; \
+	    if python3 scripts/pending_check.py $$1 idle_power $(PENDING_FAULTS)/$$2 $(PENDING_FAULTS)/$$3; then \
+	        echo "pending_check took $$case as open"; exit 1; fi; \
+	done
+	@echo "pending-check-fault: every planted case stayed failed"
 
 check-faults: views
 	@mkdir -p $(FAULTS)

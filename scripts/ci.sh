@@ -41,7 +41,7 @@ eco_bench() {
 
 step signoff_function signoff_step build/ci/signoff_function.out --only lock,design,bench,mutants,coverage --out build/signoff_ci -j $THREADS
 step signoff_eco_bench eco_bench
-step handshake_rules make handshake-rules handshake-rules-fault THREADS=$THREADS
+step handshake_rules make handshake-rules handshake-rules-fault pending-check-fault THREADS=$THREADS
 step flow make ci-flow THREADS=$THREADS
 step floorplan_fault make check-floorplan-fault THREADS=$THREADS
 step equivalence make equivalence THREADS=$THREADS
