@@ -5,6 +5,11 @@ proc build_clock_tree {root_buffer buffers max_skew} {
     clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -no_gate_clones
 }
 
+# setup repair of the failing paths alone, a few cells at a time, each change timed
+proc repair_setup_failing {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
+}
+
 # hold repair that pads only the ends under the margin
 proc repair_hold_missed {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
