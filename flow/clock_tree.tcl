@@ -17,11 +17,12 @@ foreach sram $srams {
     [$sram findITerm clk] disconnect
 }
 
-# The tree builder sizes the clock gates to drive their branches, and takes SLVT ones where it can. A gate switches
-# at every edge of its clock, and an SLVT cell takes about half as much again of internal energy for each edge as
-# an LVT one, so the lp revision keeps its gates out of SLVT.
+# The tree builder sizes the clock gates to drive their branches, up to x8, and takes SLVT ones where it can. A
+# gate switches at every edge of its clock, and an SLVT cell takes about half as much again of internal energy for
+# each edge as an LVT one, so the lp revision keeps its gates out of SLVT and at x4 at most, with buffers behind
+# them.
 if {$lp} {
-    set_dont_use {ICG*_ASAP7_75t_SL}
+    set_dont_use {ICG*_ASAP7_75t_SL ICGx5* ICGx6* ICGx8* ICGx*DC*}
 }
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew
 
@@ -42,6 +43,9 @@ proc behind_gate {net} {
     }
     return 1
 }
+# The lp revision's relocation loop has room to spare after synthesis at high effort, so its SRAMs take their
+# edge one level higher still, two buffers ahead of the registers, which pads fewer SRAM inputs for hold.
+set sram_clock_levels [expr {$lp ? 2 : 1}]
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -64,8 +68,9 @@ foreach sram $srams {
         list $inst [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     }]] 0 0]
     set feed [[$nearest findITerm A] getNet]
-    set parent [driver_of $feed]
-    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set parent [driver_of $feed]
+        if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} break
         set feed [[[$parent getInst] findITerm A] getNet]
     }
     $pin connect $feed

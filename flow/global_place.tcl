@@ -24,7 +24,7 @@ puts "global place: [llength $screens] density screens at $screen_density%"
 # The lp revision packs its cells closer, for shorter wires: wire capacitance switching is over half the block's
 # power.
 if {$lp} {
-    set place_density 0.52
+    set place_density 0.55
 }
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
