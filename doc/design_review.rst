@@ -152,3 +152,93 @@ The functional ECO's victim choice (a two-bit pointer per way) changes the archi
      - No test decides a reading. The documents, the model tests above and the victim test all apply the slot-index reading.
 
 The review found no fault in the claim that the skip needs no register of the slot filled (worked by hand, and compared with a model that keeps that slot in a register over 20,000 random sequences at each of four, five and six ways), in the timing of the select, or in requests that arrive during a chain. The model test test_eco_skip_needs_no_register makes the same comparison in the project, between the reference model's rule and the pointer-only form of the RTL, over random fills to 20 drops at four, five and six ways.
+
+Review of the lp revision
+-------------------------
+
+The plan of the low-power layout (the specification's section Low-power layout) was reviewed against the requirements alone, before the lp revision's layout was built by make. Figures from trial stages on scratch copies of the flow stood in the plan where it was reviewed. The lp revision has no bench of its own: the locked bench runs on the RTL, which is the base's, and sign-off's gatesim runs it on the lp netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The chains are ordered by the leaves' clock arrival at SS, but shift-mode hold is tightest at FF, where a hop between leaves must also cover the 8 ps uncertainty, the routed margin and the derate on the clock path that the two leaves do not share. Gated leaves, which scan_en opens in shift mode, scale differently from buffer leaves.
+     - medium
+     - The order stands, and every hop that misses hold at either corner is padded by the routed hold repair, which counts in the scan class of the hold buffers.
+     - Sign-off slack (hold in shift mode at SS and FF). Own check hold_buffers, scan class. Own check scan_shift on the lp netlist.
+   * - L2
+     - The latest leaf comes first in each chain, so the first flip-flop after scan_in, anywhere in the core, has the latest clock, and its hold from the port is short by most of that leaf's insertion delay. The hop into the kept last flip-flop can run from an early leaf to a later one.
+     - high
+     - The first flip-flop of each chain is padded by the pass for scan inputs from the ports, with the delay cell that its shortfall needs, and the routed repair pads what remains. The last flip-flop stays, so that no chain ends on a synchronizer's first stage.
+     - Sign-off slack (hold in shift mode at FF on the paths from scan_in). The route_eco stage's log, which counts the port scan pads.
+   * - L3
+     - Every hop inverts, so a flip-flop's value relative to scan_in depends on the parity of its position. The reorder moves most flip-flops, and the base's chain list or patterns would load about half of the lp revision's flip-flops inverted, with nothing at the ports to show it.
+     - high
+     - The lp revision writes its own chain list (chain, position, clock and instance, in the base's format) once the chains are stitched again, and make copies it into the views as ``horcajo_em_scan_chains.txt``. The integration notes say that each revision's patterns come from its own list.
+     - Own check scan_shift on the lp netlist, which shifts every chain and compares every bit against the list's order.
+   * - L4
+     - Arrival order has little to do with place, so the hops between leaves could cross the core, add some 40 to 60 mm of wire on the flip-flops' functional outputs, and cost up to 0.5 mW at full load.
+     - high
+     - Within an arrival step of 4 ps the nearest leaf comes next, and within a leaf the nearest flip-flop. Measured on a trial layout, the chains' links add up to 19,145 um against 28,955 um for the base's strips, with 107 links over 20 um against 215.
+     - The run record of the lp revision, which gives the chains' wire length for both revisions.
+   * - L5
+     - Padding at an SRAM address pin after the address mux would sit inside the relocation loop, and one delay cell may not cover a 40 ps shortfall.
+     - high
+     - The SRAM pass never pads a net of the loop: it pads the first pin of the short path, counted back from the SRAM, that is off the loop, as in the base. Only the cell is chosen anew, with the setup reserve of 60 ps at that pin. A pin that is still short is padded again in the next round, and the repairs hold the loop's nets while they run.
+     - Sign-off slack, relocation path group at SS, and hold at SS and FF on every SRAM input in both modes.
+   * - L6
+     - The threshold swap leaves many paths at 30 ps by the flow's extraction, and sign-off's extraction and derates read differently. The relocation loop is the path that the functional ECO lengthens.
+     - high
+     - Each swap is timed after it is made, in both corners, and undone if its paths fall under 30 ps or its hold under the routed margin or under what it was. The constraints that the flow times carry the specification's derates. The relocation loop's slack is reported for both revisions. The ECO is not carried onto the lp revision in this release.
+     - Sign-off slack at SS, TT and FF in both modes. The run record, with the relocation loop's slack of both revisions.
+   * - L7
+     - The twelve SRAM clock buffers are placed by the flow's own script, not by the tree builder, and a swap to RVT would delay every SRAM's edge and take hold from every SRAM input.
+     - high
+     - The swap leaves out every cell that drives a clock net, which includes the SRAM clock buffers, and every clock gate.
+     - The lp netlist, whose twelve SRAM clock buffers are BUFx12 LVT as in the base (run record). Sign-off slack, hold at FF.
+   * - L8
+     - Barring SLVT clock gates makes the gated leaves later than the ungated ones and the SRAMs, which costs hold on paths into gated registers and moves the loop's launch.
+     - medium
+     - The bar was built and timed on its own in a trial. The tree builder balances the gated branches, and the hold buffers after global routing fell from 881 to 735.
+     - The run record of the lp revision: hold buffers by class, skew and latency, and the idle power.
+   * - L9
+     - The platform bars the kit's delay cells for a reason that the plan does not name: pin access, a rule class, a corner without Liberty, LVS, or a weak drive against the limits. A later resize can turn a delay cell into a buffer.
+     - medium
+     - The delay cells have Liberty at SS, TT and FF and layouts in the kit. They are placed only by hold repair and the SRAM pass, and the report counts hold buffers by the name of the pass that placed them, whatever cell they became.
+     - Sign-off drc, lvs and electrical on the lp layout. Router violations after detailed routing and after the routed repair. Own check hold_buffers.
+   * - L10
+     - Synthesis at high effort could merge, duplicate or remove registers or recode state machines, which breaks register matching and the ECO script's queries.
+     - high
+     - The synthesis script keeps every register under its RTL name in its own polarity in both efforts. No functional ECO is built on the lp revision in this release.
+     - Sign-off equiv and rtl on the lp netlist. The ECO room report on the lp layout.
+   * - L11
+     - The denser placement crowds the 20 x 20 um square kept for the metal ECO below the base's 279 um2 free.
+     - medium
+     - The lp revision places a second time with a screen over the square, 1 um wider on each side, held to 30%.
+     - ``flow/report_eco_room.tcl`` on the lp layout, against the base's free area, with the leaves' sinks and slew.
+   * - L12
+     - The denser placement can overflow global routing and raise the cells' current per rail in the middle band.
+     - medium
+     - The reserve stays as in the base, and the global route stage fails on any edge over its adjusted capacity. Trials at 0.52 and 0.55 ended with none or with one or two edges over, depending on the other settings, so the density is taken only with the settings of a layout that routed clean.
+     - The global route stage of the lp build. Sign-off ir with the base's bump sources.
+   * - L13
+     - The abstract's obstructions follow the routing, so the lp revision's would differ from the base's and the chip's router could route over its metal.
+     - medium
+     - Every revision's abstract blocks each layer in use over the whole die, so the abstracts do not follow the routing. An own check compares the lp revision's abstract and timing views with the base's.
+     - Own check view_dropin. Sign-off frozen, which compares ports, pin shapes and order, outline and the M8 and M9 wiring with the base's routed database.
+   * - L14
+     - The lp settings are chosen inside the stage scripts of the frozen base, so a wrong branch would change the base's database and the ground that the ECO stands on.
+     - medium
+     - Every lp setting is taken only when the revision is lp. The base and eco revisions are rebuilt and compared with their release.
+     - The run record of the lp revision, which compares the base's and the eco revision's DEF, netlist and SPEF with those of release 1.0.2.
+   * - L15
+     - The area and power budgets do not add up from separate trials.
+     - medium
+     - The figures are those of one lp build by make, with power simulated on its routed netlist over the bench's windows.
+     - Own checks idle_power and hold_buffers, sign-off goals (cell_area_um2), and ``make power-breakdown`` on the lp build.

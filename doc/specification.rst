@@ -345,3 +345,146 @@ Clock tree
 ----------
 
 clk and mgmt_clk each get a buffered tree with bounded skew. The clock gates that the RTL instantiates are the only gating level. The SRAMs' clock pins are taken off before the tree is built. Each then gets a buffer of its own beside the pin, driven from the net one level above the nearest ungated leaf of the register tree, so there is no separate macro tree and the SRAMs see the edge about one buffer (25 to 60 ps at SS) ahead of the registers around them. The SRAM inputs' 50 ps hold requirement gains that time, which the relocation loop into the address pins gives up. Clocked at the leaves' depth instead, the SRAM inputs took about 3,400 hold buffers, a tenth of the placed cells. The hold padding that remains is inserted on the lookup, sweep and write address paths ahead of the address mux, off the relocation loop.
+
+Low-power layout
+----------------
+
+The lp revision is a third layout of the base RTL. The chip holds 32 pools, so every cell and every microwatt of the block is paid 32 times. The lp revision keeps the base's RTL, floorplan, pins, power grid, SRAM places and clock tree builder, so that it replaces the base in the chip's floorplan with the same outline, pins and M8 and M9 straps. It differs in the synthesis effort, the placement density, the scan chain order, the SRAMs' clock, the cells that pad hold, the clock gates' sizes and flavours, and the threshold flavours of cells with setup slack to spare. The base and eco revisions are built as before, and each lp setting is taken in its stage's own script only when the revision is lp. The targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (runs/ record 11)
+     - lp target
+   * - Hold buffers, by ``flow/report_hold_buffers.tcl``
+     - 2,532
+     - at most 1,266
+   * - Standard-cell area (cell_area_um2)
+     - 4,842 um2
+     - at most 4,600 um2
+   * - Standard-cell power at full load, typical corner, the bench's workload window
+     - 9.21 mW
+     - at most 8.75 mW
+   * - Idle standard-cell power
+     - 1.22 mW
+     - at most 1.16 mW, and at most 15% of full load
+
+Every other target stays at the base's corners and margins: setup at SS with 5% OCV and 30 ps, hold at SS and FF with 8 ps in both modes, the port budgets, SLVT at most 28%, static drop at most 3% per rail, M1 to M7 for signal, DRC and LVS, full scan with every chain shifted, no control output unknown after reset, and 893 Mpps. The routed hold repair's margin (2 ps), the global-route reserve (30% on M2 and M3, 10% on M4 and M5) and the room kept for a metal ECO (279 um2 free in the square around the victim-choice registers) stay at least as large as the base's. The area target is a goal of the lp revision's sign-off configuration, the others are bars of the own checks hold_buffers and idle_power.
+
+Where the base's area and power go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown below is of the base's routed netlist at the typical corner, over the bench's full-load and idle windows, as the idle-power check measures them (``make power-breakdown``, on the base's build at commit c7c832a's layout). Each cell is counted once, in the first class of the table that it belongs to. SRAMs are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Full load (uW)
+     - Idle (uW)
+   * - Clock tree (buffers, clock gates)
+     - 389
+     - 128.5
+     - 1,783
+     - 979
+   * - Registers
+     - 5,791
+     - 2,120.4
+     - 2,468
+     - 214
+   * - Hold buffers
+     - 2,532
+     - 191.8
+     - 17
+     - 1
+   * - Repair buffers (placement and timing repair)
+     - 3,819
+     - 261.3
+     - 1,775
+     - 5
+   * - SRAM input logic (address muxes, write data)
+     - 4,526
+     - 461.7
+     - 85
+     - 4
+   * - SRAM output and compare logic
+     - 1,837
+     - 260.0
+     - 545
+     - 0
+   * - Transform and hash logic
+     - 6,776
+     - 968.0
+     - 2,347
+     - 7
+   * - Other logic (engine, queue, counters, ring)
+     - 4,773
+     - 450.8
+     - 192
+     - 6
+   * - Total
+     - 30,443
+     - 4,842.5
+     - 9,212
+     - 1,216
+
+Leakage is 28 uW at full load (0.3%) and 31 uW at idle (2.5%): at the typical corner nearly all of the power is switching and internal. The idle power is the clock tree's (80%) and that of the 263 registers that no clock gate stops (209 uW). An SLVT register takes 1.19 uW at full load on average and an RVT register 0.40 uW, and the kit's SLVT and LVT cells take about 60% and 10% more internal energy for each edge than their RVT twins. The hold buffers, 4% of the area, take almost no power, because most of them pad address and data paths that change only when a row is written or a lookup is made.
+
+Hold buffers of the base
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base
+     - Cause
+     - Fix in the lp revision
+   * - SRAM inputs, and gates ahead of them (address muxes)
+     - 1,100 and 412
+     - The SRAMs' 50 ps input hold against flip-flops launched at nearly the same edge. A BUFx2 gives about 13 ps at FF, so a pin short by 40 ps takes three in series.
+     - The SRAMs' clock two buffers ahead of their registers, and delay cells for what remains
+   * - Scan inputs (SI, in shift mode and in functional mode)
+     - 952
+     - The chains are stitched after global placement, before the tree exists, so neighbours in a chain sit on different leaves (runs/ record 09, functional-mode hold path)
+     - Chains stitched again once the tree stands, leaf by leaf
+   * - Functional register inputs
+     - 68
+     - Short paths between leaves with skew
+     - Delay cells
+
+Scan chains after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the tree is built, each chain is stitched again from the same flip-flops, with the same clock and the same last flip-flop (which captures from no other clock). The flip-flops are taken leaf by leaf (by the cell that drives their clock pin, a tree buffer or a clock gate), the leaves in order of falling mean clock arrival at SS, so that at each step between leaves the flip-flop that launches is clocked no earlier than the one that captures. Leaves within 4 ps of arrival of each other count as equal, and the nearest of them comes next. Within a leaf the next flip-flop is the nearest one. The row registers launch the relocation loop, so a leaf's run ends on another register where it has one, because a long scan wire on a row register's output would add to the loop. The chain list in ``scan_chains.txt`` is written anew, in the base's format, and it is the one that the chip's test takes from the lp revision's views. A step between leaves costs setup time in functional mode, where the SI pin is still timed at 937.5 MHz, by the skew between the leaves.
+
+SRAM clock and delay cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at high effort leaves the relocation loop with room to spare (+168 ps after global routing in a trial, against +88 ps in the base), so the lp revision's SRAMs take their edge from the net two levels above the nearest ungated leaf, through a buffer of their own: two buffers ahead of the registers around them instead of one. This pays the SRAM inputs' 50 ps hold, and in a trial no SRAM input needed a pad.
+
+The platform bars every cell with a fractional drive, the kit's hold cells HB1xp67 to HB4xp67 among them. The lp revision allows the RVT hold cells during hold repair only, and bars them again before any other repair. They give about 13, 20, 28 and 37 ps at FF for a light load, for 0.058 to 0.102 um2, where BUFx2 gives 13 ps for 0.073 um2. The SRAM pass and the passes for scan inputs pad each pin with the shortest hold cell that covers its shortfall at FF, unless that cell's delay at SS would take the padded pin's setup slack under the reserve, and then with the longest that keeps it.
+
+Synthesis and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Switching of wires and pins is over half the power (5.1 of 9.2 mW at full load), and the base spreads its cells to a density of 0.45, which was chosen against congestion under the hash trees at 0.62 with no global-route reserve. The lp revision places at 0.55 with the same screens over the strap columns and the same reserve, and global routing ends with no edge over its adjusted capacity. The denser placement crowds the square kept for the ECO, so the lp revision places a second time with a screen over that square, 1 um wider on each side, held to 30%. The lp revision synthesizes at the synthesis tool's high effort, which gives 22,361 cells and 55 um2 less than the base's 23,996 cells from the same RTL and constraints, with every register kept under its RTL name.
+
+The placement-stage repairs size every cell together, most of them on paths that met (on global routes in a trial, 5,783 cells were resized, 1,076 of them up, for one end 3 ps under its margin). The lp revision repairs setup on global routes only if an end misses the margin, and then the failing paths alone.
+
+Clock gates and threshold flavours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leakage is negligible at the typical corner, but an SLVT cell takes about 60% more internal energy for each edge than its RVT twin, and an LVT cell about 10% more. The tree builder sizes the clock gates for their branches, up to ICGx8DC, and took SLVT gates for 43 of the 69, which switch at every edge, idle or not. The lp revision keeps its gates out of SLVT and at x4 at most, with the tree's buffers behind them. In a trial the bar on SLVT gates alone took the idle power from 1.14 to 1.03 mW.
+
+On the routed layout, every LVT and SLVT cell outside the clock tree is taken in order of falling setup slack and swapped to its RVT twin, which has the same footprint and pins, if the cell's paths keep the routed repair's setup margin and 10 ps more (30 ps), and its hold slack does not fall under the routed hold margin or under what it was. The swap needs no new placement or wiring. Every cell that drives a clock net, the SRAMs' clock buffers among them, and every clock gate stays as it is.
+
+A trial that built the whole tree from RVT buffers doubled the hold buffers after global routing (1,295 against 631), because the tree's longer insertion delay widened the skew between leaves and between the SRAMs' clock and the registers. The tree's buffers stay LVT.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The trial of this plan on scratch copies of the flow gave 459 hold buffers, 4,597 um2 of cells, 281 um2 free in the ECO room, and a routed setup slack of +30 ps by the flow's extraction after the threshold swap. Trials of its parts gave an idle power of 1.03 to 1.10 mW and a full-load power of 9.02 to 9.05 mW. The full-load target is not reached by any of these fixes: the registers' clock pins (2.4 mW), the hash and transform trees (2.3 mW), the clock tree (1.7 mW) and the nets of the repair buffers (1.8 mW) switch as the RTL and the workload make them, and the fixes above take about 2% off the base's 9.21 mW.
