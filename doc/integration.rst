@@ -6,7 +6,7 @@ horcajo-em is delivered as one hardened block, ``horcajo_em``, with twelve SRAMs
 Views
 -----
 
-Two revisions are delivered: the base and the eco revision, whose victim choice uses a pointer per way (see the specification, section "Victim choice in the eco revision"). ``make views`` builds the base's hand-off views into ``build/horcajo_em/views/`` from its routed database, and ``make views REVISION=eco BUILD=build/eco`` the eco revision's into ``build/eco/views/``, from the ECO applied to the base's routed database. ``make signoff`` builds both.
+Three revisions are delivered: the base, the eco revision, whose victim choice uses a pointer per way (see the specification, section "Victim choice in the eco revision"), and the lp revision, a low-power layout of the base RTL that replaces the base in the chip's floorplan (see the specification, section "Low-power layout"). ``make views`` builds the base's hand-off views into ``build/horcajo_em/views/`` from its routed database, ``make views REVISION=eco BUILD=build/eco`` the eco revision's into ``build/eco/views/``, from the ECO applied to the base's routed database, and ``make views REVISION=lp BUILD=build/lp`` the lp revision's into ``build/lp/views/``. ``make signoff`` builds all three.
 
 .. list-table::
    :header-rows: 1
@@ -25,6 +25,10 @@ Two revisions are delivered: the base and the eco revision, whose victim choice 
      - ``horcajo_em.spef``
    * - Constraints
      - ``horcajo_em_func.sdc``, ``horcajo_em_shift.sdc``
+   * - Scan chains
+     - ``horcajo_em_scan_chains.txt``: chain, position from scan_in, clock and flip-flop of every scan flip-flop
+
+Since release 1.1 the abstract of every revision blocks each layer that the block uses over the whole die, apart from the pins, so it no longer follows the routing and the three revisions' abstracts are equal. The abstracts of release 1.0.2 drew the obstructions from the routed shapes.
 
 The timing views leave out the block's internal exceptions that name a ``-through`` or ``-to`` point, as the model writer warns, so they can be pessimistic on the crossings. Each view is written from a constraint file without the port driver, so the clock port's driver is not counted into every arc.
 
@@ -34,6 +38,51 @@ Differences between the revisions
 The eco revision keeps the base's pins and pin order (``flow/horcajo_em.pins``), outline, power grid, SRAM places and clock tree, and moves no cell of the base. The LEF is therefore the same apart from its obstructions, and a chip floorplan made for one revision takes the other. The sign-off command's frozen table checks ports, pins, pin order, outline, clock tree, placement and the M8 and M9 layers against the base, and the own check ``grid_frozen`` checks every supply wire and the SRAMs.
 
 The ECO removed the victim counter's two flip-flops and 30 cells that lost their loads, and added 124 cells: twelve pointer flip-flops, as new sinks of three existing clock leaves and in scan chain 4 (754 flip-flops instead of 744), and 112 gates. So the GDS, netlist, SPEF and timing views differ. The port timing differs by the few ps listed below, since the change is inside the engine and no port path runs through it. The scan chain list differs in chain 4, which a chip-level scan test must take from the eco revision's own list.
+
+The lp revision keeps the base's pins and pin order, outline, power grid and SRAM places, so a chip floorplan made for the base takes it. The sign-off command's frozen table checks its ports, pins, pin order, outline and the M8 and M9 layers against the base's routed database, and the own checks ``grid_frozen`` and ``view_dropin`` check every supply wire and SRAM, and compare its abstract and timing views with the base's (``make view-dropin REVISION=lp BUILD=build/lp``). Everything inside differs: the netlist, the clock tree and its latency, the scan chain order, the parasitics and the timing views' values. The chip's scan patterns must come from the lp revision's own chain list, because the chains were stitched again after the clock tree and about half of the flip-flops changed the parity of their position. The functional ECO is not carried onto the lp revision.
+
+``view_dropin`` compares, for the abstract, the macro's name, class, size and origin, every pin's direction, use and port shapes by layer, and the obstruction area on each layer, and for each corner's timing view the library's units and conditions, the cells, pins, directions and every pin's arcs by related pin, timing type, sense and condition. These must be equal. The values of the arcs, the pin capacitances and limits and the cell area may differ, and the check lists the largest change of each kind. On the lp build that ``runs/`` record 12 describes, everything that must be equal was equal (273 pins, obstructions on 15 layers, 524 arcs in each corner), and the largest changes, lp less base, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Slow
+     - Typical
+     - Fast
+     - Port
+   * - Clock latency, late (ps)
+     - +29.2
+     - +15.5
+     - +7.9
+     - clk
+   * - Clock to output, late (ps)
+     - +149.5
+     - +95.5
+     - +65.2
+     - ring_out_data[23], on mgmt_clk
+   * - Output transition (ps)
+     - +132.3
+     - +65.4
+     - +32.7
+     - result_hit
+   * - Setup (ps)
+     - -394.7
+     - -255.7
+     - -179.7
+     - ring_in_addr[0], on mgmt_clk
+   * - Hold (ps)
+     - -114.3
+     - -78.2
+     - -56.8
+     - ring_in_data[0], on mgmt_clk
+   * - Pin capacitance (fF)
+     - +3.7
+     - +3.7
+     - +3.7
+     - scan_out[1]
+
+The ring's ports keep their 3.6 ns budget with these changes. result_hit's output buffer is a BUFx2 of RVT in the lp revision, as result_ptr's are in both, where the base's repair had made it LVT, so its output transition at a load above the specification's 10 fF is slower. The chip's timing must therefore be run with each revision's own views.
 
 Layout abstract of the SRAMs
 ----------------------------
@@ -108,4 +157,4 @@ VDD and VSS pins are on M9. The block was signed off with one bump per rail ever
 Test
 ----
 
-Eight scan chains: chains 0 to 6 on clk and chain 7 on mgmt_clk, scan_in[i] to scan_out[i]. Chains invert, because the scan flip-flop has only an inverted output. Shift at 100 MHz with scan_mode = 1 and scan_en = 1. scan_mode = 1 also bypasses both reset synchronizers, so the tester drives rst_n and mgmt_rst_n directly. scan_out is 0 in functional mode.
+Eight scan chains: chains 0 to 6 on clk and chain 7 on mgmt_clk, scan_in[i] to scan_out[i]. The order of each chain is given by the revision's ``horcajo_em_scan_chains.txt``. Chains invert, because the scan flip-flop has only an inverted output. Shift at 100 MHz with scan_mode = 1 and scan_en = 1. scan_mode = 1 also bypasses both reset synchronizers, so the tester drives rst_n and mgmt_rst_n directly. scan_out is 0 in functional mode.
