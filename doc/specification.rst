@@ -308,7 +308,7 @@ This leaves about 450 ps of the 1066.7 ps period. The row registers sit at the f
 Freezes and revisions
 ---------------------
 
-The RTL froze at commit a0e7199, which also fixed the outline. The netlist froze at commit 7667b1b, where ``make signoff`` signed off the base revision (runs/ record 07). The eco revision, built on that base, was signed off at commit 48d591d (runs/ record 08), which changes no RTL or flow script. From then on the base revision's RTL, scripts and database are rebuilt unchanged. A change comes only as an ECO on the base's routed database, with its RTL and bench changes as patches in ``eco/``, or with a reason from a report, a review or a failing test. The eco revision is the one functional ECO of the requirements.
+The RTL froze at commit a0e7199, which also fixed the outline. The netlist froze at commit 7667b1b, where ``make signoff`` signed off the base revision (runs/ record 07). The eco revision, built on that base, was signed off at commit 48d591d (runs/ record 08), which changes no RTL or flow script. From then on the base revision's RTL, scripts and database are rebuilt unchanged. A change comes only as an ECO on the base's routed database, with its RTL and bench changes as patches in ``eco/``, or with a reason from a report, a review or a failing test. The eco revision is the one functional ECO of the requirements. The lp revision, a low-power layout of the same RTL with its own synthesis and layout settings, was signed off in release 1.1 (runs/ record 12, section "Low-power layout" below).
 
 Size and number of ways
 -----------------------

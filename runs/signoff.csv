@@ -38,3 +38,22 @@ horcajo_em-eco,setup_slack_ns,0.105281
 horcajo_em-eco,synth_cells,23559
 horcajo_em-eco,timed_endpoints,32650
 horcajo_em-eco,wire_length_um,604008
+horcajo_em-lp,bench_fill_at_first_drop,92.19
+horcajo_em-lp,bench_full_end_ns,106784
+horcajo_em-lp,bench_full_start_ns,102302
+horcajo_em-lp,bench_idle_end_ns,109046
+horcajo_em-lp,bench_idle_start_ns,106805
+horcajo_em-lp,bench_lookup_mpps,937.2
+horcajo_em-lp,cell_area_um2,4596.96
+horcajo_em-lp,core_area_um2,44157.1
+horcajo_em-lp,die_area_um2,46029.9
+horcajo_em-lp,excepted_endpoints,13724
+horcajo_em-lp,exceptions,11
+horcajo_em-lp,hold_slack_ns,0.003832
+horcajo_em-lp,max_delays_ns,19.0667
+horcajo_em-lp,period_ns,1.0667
+horcajo_em-lp,power_mw,112.765
+horcajo_em-lp,setup_slack_ns,0.029796
+horcajo_em-lp,synth_cells,22349
+horcajo_em-lp,timed_endpoints,32600
+horcajo_em-lp,wire_length_um,569365
