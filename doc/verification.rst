@@ -214,6 +214,11 @@ The skip in way 0 was seen to be checked on a copy of the eco revision's RTL in 
    key 008a261b8e34505 was dropped, the victim pointers drop key 0066619235ccab0
    way 0 bucket 60 slot 0 reads fadfb91fbc3548f2, the victim pointers place key 013c7a015df40f9 there
 
+lp revision
+-----------
+
+The lp revision is a layout of the base RTL, so its bench runs, mutants and coverage are the base's, and the locked bench is used unchanged. What the lp layout can break is covered on its own netlists: sign-off's gatesim runs every bench run on the synthesized and the final netlist of the lp revision (24 of 24 items passed on the build of record 12), sign-off's equiv and rtl compare its netlist with its synthesis and with the RTL, the own check xcheck runs the four-state reset check on it, and scan_shift shifts every chain of the lp revision's own chain list, which differs from the base's. The handshake rules run on the RTL and are the base's.
+
 Eco bench on the base RTL
 -------------------------
 
