@@ -467,11 +467,12 @@ hold-buffers: finish
 handshake-rules:
 	@$(HANDSHAKE_RULES)
 
-# A check that fails only by bars that tb/pending lists for this revision is open, not failed.
-SIGNOFF_NAME = $(DESIGN)$(if $(filter-out base,$(REVISION)),-$(REVISION))
+# A check that fails only by bars that tb/pending lists for this revision is open, not failed. Its rows are keyed
+# by the revision's name (lp:idle_power:full_load), since the sign-off command takes a row keyed by its own
+# configuration's name for one of its checks.
 define barred_check
 	$(1) > $(LOGS)/own_$(2).log 2>&1; result=$$?; cat $(LOGS)/own_$(2).log; \
-	[ $$result -eq 0 ] || { python3 scripts/pending_check.py $(SIGNOFF_NAME) $(2) $(LOGS)/own_$(2).log \
+	[ $$result -eq 0 ] || { python3 scripts/pending_check.py $(REVISION) $(2) $(LOGS)/own_$(2).log \
 	    > $(LOGS)/own_$(2).pending; result=$$?; cat $(LOGS)/own_$(2).pending; [ $$result -eq 0 ] || status=1; };
 endef
 
@@ -530,15 +531,15 @@ handshake-rules-fault-%:
 PENDING_FAULTS := $(FAULTS)/pending
 pending-check-fault:
 	@rm -rf $(PENDING_FAULTS); mkdir -p $(PENDING_FAULTS)
-	@echo "horcajo_em-lp:idle_power:full_load  planted row" > $(PENDING_FAULTS)/pending
+	@echo "lp:idle_power:full_load  planted row" > $(PENDING_FAULTS)/pending
 	@echo "CHECK idle_power FAIL idle 1.10 mW over full load 9.03 mW = 12.2% (limits 15%, full load 8.75 mW, idle 1.16 mW); over the limit: full load 9.03 mW" \
 	    > $(PENDING_FAULTS)/listed.log
 	@sed 's/over the limit: full load 9.03 mW/over the limit: full load 9.03 mW, idle 1.20 mW/' $(PENDING_FAULTS)/listed.log \
 	    > $(PENDING_FAULTS)/unlisted.log
 	@echo "CHECK idle_power FAIL cannot run: planted" > $(PENDING_FAULTS)/cannot_run.log
-	@python3 scripts/pending_check.py horcajo_em-lp idle_power $(PENDING_FAULTS)/listed.log $(PENDING_FAULTS)/pending
-	@for case in "horcajo_em-lp unlisted.log pending" "horcajo_em-lp cannot_run.log pending" \
-	    "horcajo_em listed.log pending" "horcajo_em-lp missing.log pending" "horcajo_em-lp listed.log missing"; do \
+	@python3 scripts/pending_check.py lp idle_power $(PENDING_FAULTS)/listed.log $(PENDING_FAULTS)/pending
+	@for case in "lp unlisted.log pending" "lp cannot_run.log pending" \
+	    "base listed.log pending" "lp missing.log pending" "lp listed.log missing"; do \
 	    set -- $$case; \
 	    if python3 scripts/pending_check.py $$1 idle_power $(PENDING_FAULTS)/$$2 $(PENDING_FAULTS)/$$3; then \
 	        echo "pending_check took $$case as open"; exit 1; fi; \

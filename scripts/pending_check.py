@@ -1,8 +1,8 @@
 """Whether a failed own check is open rather than failed: every bar that its CHECK line reports over the limit is
-listed in tb/pending as NAME:CHECK:ITEM, where ITEM is the bar's label with spaces as underscores (full_load).
+listed in tb/pending as REVISION:CHECK:ITEM, where ITEM is the bar's label with spaces as underscores (full_load).
 A check that could not run, or that failed in any other way, stays failed.
 
-    python3 scripts/pending_check.py NAME CHECK LOG [PENDING]
+    python3 scripts/pending_check.py REVISION CHECK LOG [PENDING]
 
 Exit 0 and a line OPEN when every reported bar is listed, else exit 1 and a line saying why."""
 import re
