@@ -1,6 +1,38 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 adds the lp revision, a low-power layout of the frozen base RTL that replaces the base in the chip's floorplan with the same outline, pins, pin order and M8 and M9 straps, and keeps the base and eco revisions as released. ``make signoff`` from an empty build folder at commit 7435965 built the three revisions and gave SIGNOFF PASS (--release) for the base and the eco revision, with every own check passing, and the base's and the eco revision's DEF, netlist and SPEF equal those of release 1.0.2. It stopped the lp revision's sign-off run with SIGNOFF ERROR before any check, because the open row of ``tb/pending`` was keyed by the sign-off configuration's name for a check that is the project's own. Commit c46faea keys those rows by the revision's name, and the lp revision's sign-off at c46faea, in the same build folder with every layout stage up to date, gave SIGNOFF PASS (--release), with every own check passing and its full-load power open as listed in ``tb/pending`` (runs/ record 12). The three revisions are signed off at c46faea, which holds the release's commits, the 27 commits from ef222c5 to c46faea. The later commits change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The lp revision: synthesis at high effort, placement at 0.55 with the ECO room screened, the scan chains stitched again by clock leaf after the tree, the SRAMs clocked two buffers ahead of their registers, hold padded with the kit's delay cells, clock gates kept out of SLVT and at x4 at most, setup repair on global routes limited to the failing paths, and low-threshold cells swapped to RVT on the routed layout where setup keeps 30 ps
+     - the flow's stage scripts, each setting taken when the revision is lp; ``tools/synth.tcl``
+   * - Hold buffers 2,532 to 459, standard-cell area 4,842 to 4,597 um2, idle power 1.22 to 0.94 mW, full-load power 9.21 to 8.97 mW
+     - runs/ record 12
+   * - The lp revision's sign-off configuration, with the area goal and the base's ports, pins, pin order, outline and straps frozen
+     - ``signoff/horcajo_em_lp.toml``
+   * - Own checks: hold buffers by class with the clock tree's buffers, bars on full-load and idle power and the leakage share in idle_power, the abstract and timing views against the base's, and the rule that counts a bar listed in ``tb/pending`` as open
+     - ``scripts/hold_buffers.py``, ``scripts/idle_power.py``, ``scripts/view_dropin.py``, ``scripts/pending_check.py``
+   * - Every revision's abstract blocks each layer in use over the whole die, so that it does not follow the routing
+     - ``flow/views.tcl``; the integration notes
+   * - Each revision's scan chain list among its views
+     - ``horcajo_em_scan_chains.txt``
+   * - The plan of the lp revision, with where the base's area and power go, and its review
+     - the specification (Low-power layout), the design review (Review of the lp revision), ``make power-breakdown``
+
+What the release does not settle:
+
+- The lp revision's full-load power is 8.97 mW against its target of 8.75 mW, listed in ``tb/pending``. The registers' clock pins, the hash and transform trees and the nets behind the repair buffers switch as the RTL and the workload make them.
+- The lp revision's setup slack is +29.8 ps at sign-off and its relocation loop +43.7 ps, against +105.3 and +130.9 ps in the base: the threshold swap gives the slack above 30 ps back as power. The functional ECO, which lengthens the loop, is not carried onto the lp revision.
+- The lp revision's timing views differ from the base's by up to 150 ps on the ring's clock-to-output arcs and 132 ps on result_hit's output transition at SS, so the chip must be timed with each revision's own views.
+- The items that release 1.0.2 leaves open are unchanged.
+
 Release 1.0.2
 -------------
 
