@@ -464,7 +464,7 @@ After the tree is built, each chain is stitched again from the same flip-flops, 
 SRAM clock and delay cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis at high effort leaves the relocation loop with room to spare (+168 ps after global routing in a trial, against +88 ps in the base), so the lp revision's SRAMs take their edge from the net two levels above the nearest ungated leaf, through a buffer of their own: two buffers ahead of the registers around them instead of one. This pays the SRAM inputs' 50 ps hold, and in a trial no SRAM input needed a pad.
+Synthesis at high effort leaves the relocation loop with room to spare (+168 ps after global routing in a trial, against +88 ps in the base), so the lp revision's SRAMs take their edge from the net two levels above the nearest ungated leaf, through a buffer of their own: two buffers ahead of the registers around them instead of one. This pays most of the SRAM inputs' 50 ps hold: in a trial at a density of 0.52 no SRAM input needed a pad, and the lp build pads 190 pins once each.
 
 The platform bars every cell with a fractional drive, the kit's hold cells HB1xp67 to HB4xp67 among them. The lp revision allows the RVT hold cells during hold repair only, and bars them again before any other repair. They give about 13, 20, 28 and 37 ps at FF for a light load, for 0.058 to 0.102 um2, where BUFx2 gives 13 ps for 0.073 um2. The SRAM pass and the passes for scan inputs pad each pin with the shortest hold cell that covers its shortfall at FF, unless that cell's delay at SS would take the padded pin's setup slack under the reserve, and then with the longest that keeps it.
 
