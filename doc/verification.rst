@@ -217,7 +217,7 @@ The skip in way 0 was seen to be checked on a copy of the eco revision's RTL in 
 lp revision
 -----------
 
-The lp revision is a layout of the base RTL, so its bench runs, mutants and coverage are the base's, and the locked bench is used unchanged. What the lp layout can break is covered on its own netlists: sign-off's gatesim runs every bench run on the synthesized and the final netlist of the lp revision (24 of 24 items passed on the build of record 12), sign-off's equiv and rtl compare its netlist with its synthesis and with the RTL, the own check xcheck runs the four-state reset check on it, and scan_shift shifts every chain of the lp revision's own chain list, which differs from the base's. The handshake rules run on the RTL and are the base's.
+The lp revision is a layout of the base RTL, so its bench runs, mutants and coverage are the base's, and the locked bench is used unchanged. What the lp layout can break is covered on its own netlists: sign-off's gatesim runs every bench run on the synthesized and the final netlist of the lp revision (24 of 24 items passed on the build of record 12), sign-off's equiv and rtl compare its netlist with its synthesis and with the RTL, the own check xcheck runs the four-state reset check on it, and scan_shift shifts every chain of the lp revision's own chain list, which differs from the base's. The handshake rules run on the RTL and are the base's. CI builds the lp revision through scan stitching with its own synthesis settings, runs the stage, floorplan and pin order checks and the equivalence of that netlist with the RTL on it, and runs the sign-off command's early checks on its placed layout (steps lp_flow, lp_equivalence and lp_signoff_early of ``make ci``).
 
 Eco bench on the base RTL
 -------------------------

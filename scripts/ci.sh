@@ -46,6 +46,10 @@ step flow make ci-flow THREADS=$THREADS
 step floorplan_fault make check-floorplan-fault THREADS=$THREADS
 step equivalence make equivalence THREADS=$THREADS
 step signoff_early signoff_step build/ci/signoff_early.out --early build/horcajo_em/scan_stitch.def --out build/signoff_early -j $THREADS
+# the lp revision: its synthesis and layout through scan stitching, the stage gates, equivalence, and its early run
+step lp_flow make ci-flow REVISION=lp BUILD=build/lp THREADS=$THREADS
+step lp_equivalence make equivalence REVISION=lp BUILD=build/lp THREADS=$THREADS
+step lp_signoff_early signoff_step build/ci/signoff_early_lp.out -D variant=lp -D build=build/lp --early build/lp/scan_stitch.def --out build/signoff_early_lp -j $THREADS
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,6 +1,6 @@
 include = ["signoff/horcajo_em.limits.toml", "signoff/horcajo_em_$variant.toml"]
 
-# the revision (base, or eco with -D variant=eco) and the flow's build folder, as make's BUILD
+# the revision (base, or eco or lp with -D variant=eco or lp) and the flow's build folder, as make's BUILD
 [vars]
 variant = "base"
 build = "build/horcajo_em"
