@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 adds the lp revision, a low-power layout of the frozen base RTL that replaces the base in the chip's floorplan with the same outline, pins, pin order and M8 and M9 straps, and keeps the base and eco revisions as released. ``make signoff`` from an empty build folder at commit 7435965 built the three revisions and gave SIGNOFF PASS (--release) for the base and the eco revision, with every own check passing, and the base's and the eco revision's DEF, netlist and SPEF equal those of release 1.0.2. It stopped the lp revision's sign-off run with SIGNOFF ERROR before any check, because the open row of ``tb/pending`` was keyed by the sign-off configuration's name for a check that is the project's own. Commit c46faea keys those rows by the revision's name, and the lp revision's sign-off at c46faea, in the same build folder with every layout stage up to date, gave SIGNOFF PASS (--release), with every own check passing and its full-load power open as listed in ``tb/pending`` (runs/ record 12). The three revisions are signed off at c46faea, which holds the release's commits, the 27 commits from ef222c5 to c46faea. The later commits change documents and records only.
+Release 1.1 adds the lp revision, a low-power layout of the frozen base RTL that replaces the base in the chip's floorplan with the same outline, pins, pin order and M8 and M9 straps, and keeps the base and eco revisions as released. ``make signoff`` from an empty build folder at commit 315c0d9 built the three revisions and gave SIGNOFF PASS (--release) for the base, the eco and the lp revision, with every own check passing but the lp revision's full-load power, which is open and listed in ``tb/pending`` (runs/ record 12). The base's and the eco revision's DEF, netlist, SPEF, chain list and timing views equal those of release 1.0.2. The three revisions are signed off at 315c0d9, which holds the release's commits, the 30 commits from ef222c5 to 315c0d9. The later commits change documents and records only. An earlier whole run at commit 7435965 passed for the base and the eco revision but stopped the lp revision's sign-off with SIGNOFF ERROR before any check, because the open row of ``tb/pending`` was keyed by the sign-off configuration's name for a check that is the project's own; commit c46faea keys those rows by the revision's name.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +23,8 @@ Release 1.1 adds the lp revision, a low-power layout of the frozen base RTL that
      - ``flow/views.tcl``; the integration notes
    * - Each revision's scan chain list among its views
      - ``horcajo_em_scan_chains.txt``
+   * - CI builds the lp revision through scan stitching, checks its stages, floorplan, pin order and equivalence, and runs the sign-off command's early checks on it
+     - ``scripts/ci.sh``
    * - The plan of the lp revision, with where the base's area and power go, and its review
      - the specification (Low-power layout), the design review (Review of the lp revision), ``make power-breakdown``
 

@@ -3,31 +3,26 @@ Release 1.1: the lp revision, a low-power layout of the base
 
 The lp revision is a third layout of the frozen base RTL, built beside the base and eco revisions for a die that
 holds 32 pools. The specification's section "Low-power layout" gives its plan and the design review its fifteen
-review cases. ``make signoff THREADS=6 SIGNOFF_CORES=8`` ran from an empty build folder at commit 7435965 in a
-fresh clone and took 85 minutes:
+review cases. ``make signoff THREADS=6 SIGNOFF_CORES=8`` ran from an empty build folder at commit 315c0d9 in a
+fresh clone and took 100 minutes, with CI's dry run beside it for the first 16:
 
 ::
 
     revision base: SIGNOFF PASS horcajo_em, own checks pass
     revision eco: SIGNOFF PASS horcajo_em-eco, own checks pass
-    revision lp: SIGNOFF ERROR, own checks pass, with open items listed in tb/pending
+    revision lp: SIGNOFF PASS horcajo_em-lp, own checks pass, with open items listed in tb/pending
 
-The sign-off command stopped the lp revision's run before any check, because the open row of ``tb/pending`` was
-keyed by its configuration's name (``horcajo_em-lp:idle_power:full_load``) and idle_power is not one of its
-checks. Commit c46faea keys the own checks' rows by the revision's name (``lp:idle_power:full_load``) and changes
-nothing else that the layouts or the base's and eco revision's sign-off read. In the same clone and build folder,
-whose layout stages were all up to date by the digests of their inputs, ``make signoff-revision REVISION=lp
-BUILD=build/lp BASE_BUILD=build/horcajo_em THREADS=6 SIGNOFF_CORES=8`` at c46faea gave:
+The lp revision's part of that run:
 
 ::
 
-    PASS  slack        45 of 45 items passed, 224 s
-    PASS  frozen       7 of 7 items passed, 238 s
-    PASS  lvs          7 of 7 items passed, 390 s
-    PASS  gatesim      24 of 24 items passed, 1172 s
-    PASS  ir           2 of 2 items passed, 1240 s
-    PASS  drc          3 of 3 items passed, 1584 s
-    PASS  mutants      2 of 2 items passed, 1600 s
+    PASS  slack        45 of 45 items passed, 186 s
+    PASS  frozen       7 of 7 items passed, 198 s
+    PASS  lvs          7 of 7 items passed, 357 s
+    PASS  ir           2 of 2 items passed, 972 s
+    PASS  gatesim      24 of 24 items passed, 1158 s
+    PASS  drc          3 of 3 items passed, 1607 s
+    PASS  mutants      2 of 2 items passed, 1621 s
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS horcajo_em-lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -46,9 +41,15 @@ BUILD=build/lp BASE_BUILD=build/horcajo_em THREADS=6 SIGNOFF_CORES=8`` at c46fae
         and arcs of slow, typical, fast
     revision lp: SIGNOFF PASS horcajo_em-lp, own checks pass, with open items listed in tb/pending
 
-It took 31 minutes. The lp revision was therefore not signed off within one whole ``make signoff`` from an empty
-folder at a single commit: the base and eco revisions were, at 7435965, and the lp revision at c46faea on that run's
-build.
+An earlier whole run at commit 7435965 gave the same verdicts for the base and the eco revision, but the sign-off
+command stopped the lp revision's run with SIGNOFF ERROR before any check: the open row of ``tb/pending`` was keyed
+by its configuration's name (``horcajo_em-lp:idle_power:full_load``), and idle_power is not one of its checks.
+Commit c46faea keys the own checks' rows by the revision's name (``lp:idle_power:full_load``), and the lp revision's
+sign-off at c46faea on that run's build gave SIGNOFF PASS. The run at 315c0d9 then built all three revisions again
+from an empty folder. Its lp layout equals the 7435965 run's: final DEF, netlist, SPEF, chain list, abstract and
+the three timing views byte for byte, the GDS by KLayout's layout comparison, and the sign-off command's setup reports at SS
+and hold reports at SS and FF, in both modes, byte for byte. Between the two runs only the documents,
+the records, the key of that row, a comment of the sign-off configuration and CI's steps changed.
 
 The lp revision's sign-off figures had been recorded into ``signoff.csv`` by a run of its own with ``--record`` on
 a build of the same flow scripts, whose final DEF, netlist, SPEF, chain list and slow Liberty view equal the
@@ -359,8 +360,10 @@ Base and eco rebuilt
 --------------------
 
 The release run rebuilt the base and the eco revision from an empty folder with the lp settings in the stage
-scripts. Their final DEF, netlist, SPEF, scan chain list and slow Liberty view were compared byte for byte with
-those of the release 1.0.2 run at c7c832a (record 11) and were equal. Their abstracts differ by design: every
+scripts. Their final DEF, netlist, SPEF, scan chain list and three timing views were compared byte for byte with
+those of the release 1.0.2 run at c7c832a (record 11) and were equal, and so were their GDS by KLayout's layout
+comparison, which found the base's and the eco revision's GDS of the same run different. The run at 7435965 had
+given the same result, with the eco revision's GDS not compared. Their abstracts differ by design: every
 revision's abstract now blocks each layer in use over the whole die.
 
 .. list-table::
@@ -377,7 +380,7 @@ revision's abstract now blocks each layer in use over the whole die.
      - equal
    * - ``final.gds``
      - equal geometry (KLayout's layout comparison), different file
-     - not compared
+     - equal geometry, different file
    * - ``views/horcajo_em.lef``
      - different: every layer in use blocked over the die
      - different, the same way
@@ -385,6 +388,16 @@ revision's abstract now blocks each layer in use over the whole die.
 Their sign-off figures stayed within the record check's 2% (21 of 21 items in the base, 22 of 22 in the eco
 revision), and their own checks printed the figures of record 11, with the hold buffers (2,532 and 2,531), the
 clock tree's buffers (320) and the leakage share (0.31%) added.
+
+CI
+--
+
+From commit 315c0d9 CI builds the lp revision through scan stitching with its own synthesis and placement
+settings, runs the stage, floorplan and pin order checks and the equivalence of that netlist with the RTL on it,
+and runs the sign-off command's early checks on its placed layout. A dry run of ``.ci/run`` in a fresh clone at
+315c0d9, with an empty HOME and THREADS=6, beside the release run, passed 10 of 10 steps in 969 seconds; the lp
+steps took 47, 13 and 112 seconds, and the early run ended SIGNOFF PARTIAL with lock, placement, exceptions,
+constrained and sdc passing. CI does not route the lp revision.
 
 What was not run or not checked
 -------------------------------

@@ -10,4 +10,4 @@ run,commit,ways,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 09,d3e0f06,6,signoff,105.3,0,2.5,0,0,4842,30455,09_signoff_paths.rst
 10,5366ac8,6,signoff,105.3,0,2.5,0,0,4842,30455,10_release_1_0_1.rst
 11,c7c832a,6,signoff,105.3,0,2.5,0,0,4842,30455,11_release_1_0_2.rst
-12,c46faea,6,signoff,29.8,0,3.8,0,0,4597,26661,12_lp_revision.rst
+12,315c0d9,6,signoff,29.8,0,3.8,0,0,4597,26661,12_lp_revision.rst
