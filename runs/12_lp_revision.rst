@@ -49,7 +49,8 @@ sign-off at c46faea on that run's build gave SIGNOFF PASS. The run at 315c0d9 th
 from an empty folder. Its lp layout equals the 7435965 run's: final DEF, netlist, SPEF, chain list, abstract and
 the three timing views byte for byte, the GDS by KLayout's layout comparison, and the sign-off command's setup reports at SS
 and hold reports at SS and FF, in both modes, byte for byte. Between the two runs only the documents,
-the records, the key of that row, a comment of the sign-off configuration and CI's steps changed.
+the records, the key of that row with the rule that reads it (``scripts/pending_check.py`` and its make
+recipes), a comment of the sign-off configuration and CI's steps changed.
 
 The lp revision's sign-off figures had been recorded into ``signoff.csv`` by a run of its own with ``--record`` on
 a build of the same flow scripts, whose final DEF, netlist, SPEF, chain list and slow Liberty view equal the
