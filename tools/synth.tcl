@@ -37,8 +37,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # instantiated clock gates stay, also those whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
-# The lp revision is built at high effort, which gave 1,635 fewer cells and 55 um2 less area for the same RTL.
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "lp"} {
+# The lp revision is built at high effort, which gave 1,635 fewer cells and 55 um2 less area for the same RTL. The
+# ECO on the lp layout synthesizes the patched RTL alike, so that its cones resemble the lp netlist's.
+if {[info exists ::env(REVISION)] && $::env(REVISION) in {lp lp_eco}} {
     synthesize -effort high -stages $out/stages
 } else {
     synthesize -stages $out/stages
