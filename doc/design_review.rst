@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. A second review of the plan later added the cases S1 to S5, and the review of the eco revision the cases E1 to E7. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), with the section of the run in parentheses where one section holds the case. Murphi models are run by ``make model``, which also switches off each rule that a model needs and expects a counterexample. Where no bench run shows a case, the last column says so and names what the case rests on instead: a model, a sign-off check, one of the project's own checks, a run record or the structure of the design.
+The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. A second review of the plan later added the cases S1 to S5, the review of the eco revision the cases E1 to E7, the review of the lp revision the cases L1 to L15 and the review of the lp-eco revision the cases P1 to P11. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), with the section of the run in parentheses where one section holds the case. Murphi models are run by ``make model``, which also switches off each rule that a model needs and expects a counterexample. Where no bench run shows a case, the last column says so and names what the case rests on instead: a model, a sign-off check, one of the project's own checks, a run record or the structure of the design.
 
 First review
 ------------
@@ -242,3 +242,75 @@ The plan of the low-power layout (the specification's section Low-power layout) 
      - medium
      - The figures are those of one lp build by make, with power simulated on its routed netlist over the bench's windows.
      - Own checks idle_power and hold_buffers, sign-off goals (cell_area_um2), and ``make power-breakdown`` on the lp build.
+
+Review of the lp-eco revision
+-----------------------------
+
+The plan of the ECO on the low-power layout (the specification's section ECO on the low-power layout) was reviewed against the requirements alone, before the ECO script ran on the lp revision's database. Its figures came from queries of the lp build's final database. Each fix below is in the specification's section, in the ECO script or in the own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - An exceptions check that compares the frozen table with every cell of the ECO's report fails on the added gates, which need no exception. Narrowed until it passes, it would leave a cell that the repair resizes or moves without one.
+     - high
+     - The exceptions are the removed cells and the new registers. The own check frozen_except fails on an entry that names neither and on a removed cell or new register without an entry. Resized and moved cells are listed in the report, count as changed, and are excepted only where the sign-off command's frozen check names them.
+     - Own check frozen_except in both ECO revisions, which fails on a planted stale entry (``make frozen-except-fault``). Sign-off frozen and goals.
+   * - P2
+     - Four more sinks raise leaf 23's pin count by 29%, not a sixth, and pointers on leaves 23 and 25 add 14 to 31 um of clock wire, which moves the arrival of the leaf's other sinks.
+     - medium
+     - The plan gives the true figures. Every leaf is judged by the sign-off command's slew and capacitance checks, and the new sinks' paths by its setup and hold.
+     - Sign-off electrical and timing of the lp-eco revision. The run record of the lp-eco revision, with each joined leaf's slew and arrival.
+   * - P3
+     - The leaves arrive within 7.3 ps, not 7 ps, before the new clock wire, and no hold budget is worked for a short path from victim_slot on leaf 27 to a pointer on leaf 23.
+     - low
+     - The plan states the skew. The routed repair pads short paths into the pointers with the lp revision's delay cells.
+     - Sign-off hold at SS and FF in both modes. The run record's hold paths.
+   * - P4
+     - The leaf rule does not make groups of four. A group of one or three flips its chain's inversion, so a chain list whose polarity is carried over from the lp revision would be wrong.
+     - medium
+     - The ECO script writes the chain list from the chains that it stitched, and the scan shift check takes each chain's length and inversion from it.
+     - Own check scan_shift, which shifts every chain of the lp-eco netlist at its listed length.
+   * - P5
+     - The scan shift check follows the chain list, so a pointer left out of the chains and out of the list would pass.
+     - medium
+     - The scan shift check fails when the list does not name every scan flip-flop of the netlist exactly once.
+     - Own check scan_shift in every revision, which fails on a list that names one flop by another name (``make check-faults``).
+   * - P6
+     - In chain 2 a leaf at 254.0 ps precedes one at 254.4 ps, so the stitch order is no proof of hold on the new scan hops.
+     - low
+     - The lp stitch counts leaves within 4 ps as equal, as the plan now says. Hold of the new hops is left to repair and sign-off.
+     - Sign-off hold in shift mode at SS and FF.
+   * - P7
+     - The routed repair is not limited to the ECO's paths, so paths of the lp layout under the margins would become repair work and changed cells.
+     - medium
+     - None needed: before the ECO the lp layout has +29.6 ps of setup and +6.1 ps of hold by the flow's extraction, above the 20 ps and 2 ps margins. The plan states it.
+     - The lp revision's route_eco figures (runs/ record 12). The lp-eco ECO stage's repair log and cell report.
+   * - P8
+     - A resize to a wider cell with every other cell held cannot stay in place, and the plan left resizes out of the 300-cell count.
+     - medium
+     - A resize that shifts a cell counts as a move. Resizes in place are reported beside the count.
+     - Sign-off goal cells_changed. The ECO's cell report, by kind.
+   * - P9
+     - The value-way registers' outputs lie on the loop, and the pointers' load enables add a pin to each. The loop has 11.3 ps above the repair's 20 ps setup margin by the flow, and the repair holds the loop's nets.
+     - medium
+     - The plan names the loop's nets that gain a load. The loop is reported before and after the ECO by the flow and at sign-off. If it missed, the fix would be to drive the new load from a buffer off the loop.
+     - Sign-off slack of the relocation group. The run record of the lp-eco revision, with the loop before and after.
+   * - P10
+     - Per-way pointers give ten flip-flops at five ways, not twelve.
+     - low
+     - None needed: WAYS is 6 (section Size and number of ways), so twelve. The plan states it.
+     - Sign-off rtl and equiv. The ECO's cell report, with 12 new registers.
+   * - P11
+     - The requirement lets new flops join clock-gate leaves, and the plan puts them on ungated leaves.
+     - low
+     - The plan keeps the eco revision's reading: the pointers load at evictions and at a core reset, and no gate of the engine opens for both, so they join existing ungated leaves of the tree.
+     - Test=chains (then=victim) and test=core_reset on the netlists by sign-off gatesim.
+
+The review found no fault in the room's capacity (281 um2 free against about 0.1 um2 for each of the eco revision's 124 cells) or in chain 3's parity after the counter's two flip-flops leave it. A run end that is a chain's last flip-flop was not worked, because the plan gives no chain lengths. The ECO script takes only a run end with a flip-flop after it.

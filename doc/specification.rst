@@ -488,3 +488,70 @@ Expected figures
 ~~~~~~~~~~~~~~~~
 
 The trial of this plan on scratch copies of the flow gave 459 hold buffers, 4,597 um2 of cells, 281 um2 free in the ECO room, and a routed setup slack of +30 ps by the flow's extraction after the threshold swap. Trials of its parts gave an idle power of 1.03 to 1.10 mW and a full-load power of 9.02 to 9.05 mW. The full-load target is not reached by any of these fixes: the registers' clock pins (2.4 mW), the hash and transform trees (2.3 mW), the clock tree (1.7 mW) and the nets of the repair buffers (1.8 mW) switch as the RTL and the workload make them, and the fixes above take about 2% off the base's 9.21 mW.
+
+ECO on the low-power layout
+---------------------------
+
+The lp-eco revision is the victim-choice ECO of the eco revision, applied to the lp revision's routed database. Its function is exactly the eco revision's (section "Victim choice in the eco revision"): the same patches in ``eco/`` on the same RTL, the same ECO script, and the same freeze of SRAMs, pins, power grid and clock tree, with at most 300 cells added or moved. It gives the chip that tapes out the lp layout its next stepping, so that the two pairs base with eco and lp with lp-eco are delivered. The lp-eco revision replaces the base at the chip as the lp revision does, with the same outline, pins and M8 and M9 straps.
+
+Patch
+~~~~~
+
+The patched RTL is synthesized at the lp revision's high effort, so that its cones resemble those of the lp netlist. The patch is found as for the eco revision, by simulating both netlists on the same random patterns and matching nets by value, with registers, clock gates and SRAMs matched by name. Registers keep their RTL names in both efforts, while the lp netlist's gate and net names differ from the base's. The ECO script therefore finds every object by query or by a register's RTL name, and the patch names each net by the lp database's own driver. The cells that the ECO removes (the counter's two flip-flops and the gates that drive nothing once the selects are rewired) are found by the script and listed in ``reports/eco_cells.txt`` of the lp-eco build, with every cell that it adds, moves or resizes. The sign-off configuration's exceptions to the frozen placement and clock tree are the removed cells and the new pointer flip-flops, which become sinks of the tree. Added gates need no exception. The own check frozen_except fails when an entry names no removed cell or new register of that report, such as a name from the base's database, and when a removed cell or new register has no entry. A cell of the lp database that the repair resizes or moves is listed in the report as well and counts as changed, and if the sign-off command's frozen check names it, it is excepted with that reason.
+
+Placement and clock
+~~~~~~~~~~~~~~~~~~~
+
+The lp layout keeps the ECO room that the base has, a 20 x 20 um square centred on victim_slot and the phase register, by a placement screen held to 30% over it. In the lp revision the square lies at (59.9, 100.5) to (79.9, 120.5) um and holds 813 cells at 29.7% density, with 281 um2 (19,290 sites) free. The eco revision's ECO used 124 new cells of about 0.1 um2 each, so the room holds the patch about twenty times over. The new cells are placed at the mean of the pins that they connect to and legalized with every other cell held, as in the eco revision.
+
+WAYS is 6, so the ECO adds twelve pointer flip-flops. The requirement lets the new flip-flops join existing leaves of the clock tree. As in the eco revision, each new pointer flip-flop joins the nearest ungated leaf of clk that already clocks registers of the engine, at most four on one leaf. Around the room these are, from the lp build's final database at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf net
+     - Driver at (um)
+     - Sinks
+     - Engine registers
+     - Clock arrival at SS (ps)
+   * - clknet_leaf_27_clk
+     - 66.6, 109.5
+     - 19
+     - 10
+     - 253.1
+   * - clknet_leaf_26_clk
+     - 58.7, 111.9
+     - 18
+     - 14
+     - 254.4
+   * - clknet_leaf_25_clk
+     - 46.0, 111.6
+     - 25
+     - 2
+     - 254.0
+   * - clknet_leaf_23_clk
+     - 99.0, 108.7
+     - 14
+     - 11
+     - 260.4
+
+No engine leaf is behind a gate that opens both at an eviction and at a core reset, which load the pointers, so the pointers stay on ungated leaves, as in the eco revision. Four more sinks raise a leaf's pin count by 16% (leaf 25) to 29% (leaf 23), and a pointer in the room on leaf 23 or 25 adds 14 to 31 um of clock wire. The sign-off command's slew and capacitance checks judge every leaf, and the run record gives the slew and arrival of each leaf that gains sinks. The lp revision's SRAMs take their clock through a buffer of their own from the net two levels above the nearest ungated leaf, so the leaves above keep their loads, and the new flip-flops neither launch nor capture at an SRAM pin. Their paths run from the engine's registers (victim_slot, flight_valid, the phase register and the value-way registers) to the pointers, and from the pointers to the slot selects and victim_slot. The leaves above arrive within 7.3 ps of each other before the new clock wire, so a short path from a register on leaf 27 to a pointer on leaf 23 has that skew against it. The routed repair pads such paths, and sign-off times every path into and out of the pointers for hold at SS and FF in both modes.
+
+Scan
+~~~~
+
+The lp chains were stitched again after the clock tree, leaf by leaf, in order of falling clock arrival (section "Scan chains after the tree"). The ECO keeps that order: the pointers of each leaf, ordered by x, go in after the last flip-flop of a run of that leaf, ahead of the first flip-flop of the next leaf, at the run end nearest to them. The hop into them is then within one leaf, and the hop out of them leaves the order as it was. That order counts leaves within 4 ps of each other as equal, so it is no proof of hold, and sign-off times every new scan hop in shift mode at SS and FF. In the lp build the runs of the leaves above end at chain 3 position 99 and chain 4 position 29 (leaf 27), chain 2 position 25 and chain 3 position 82 (leaf 26), chain 2 position 24 (leaf 25), and chain 4 position 25 and chain 5 position 3 (leaf 23). The base's chains are stitched by place and keep the eco revision's rule, ahead of the flip-flop nearest to the pointers' centre.
+
+The counter's two flip-flops are chain 3 positions 84 and 85 in the lp build, and they leave chain 3. Every scan flip-flop inverts, and the hold pads on the scan paths are buffers or delay cells, so a chain inverts exactly when its length is odd. The rule does not make groups of four: a leaf can take one to four pointers, so a chain's length and its inversion can change. The ECO script writes the lp-eco revision's own chain list from the chains that it stitched, and the scan shift check takes each chain's length and inversion from that list. The check also fails when the list does not name every scan flip-flop of the netlist exactly once, so a pointer left out of the chains cannot pass unseen.
+
+Timing
+~~~~~~
+
+The relocation loop runs from a row register through the slot select, the merge of the stepping way's row by the value-way register and the transform to the next bank's address pins. The ECO changes what loads the slot select registers and victim_slot, which stay registers, so the loop's cells are not in the patch. Two loop nets gain loads: each value-way register's output drives one more gate (the pointer's load enable), and the slot selects' inputs change. In the base the same change cost the loop 0.1 ps. In the lp build the loop has +31.3 ps by the flow's extraction and +43.7 ps at sign-off (base +116.2 and +130.9 ps). The difference is the SRAMs' earlier clock, two buffers ahead of the registers instead of one, and the threshold swap. The loop's margin after the ECO comes from those loads, from the routing of the nets that the ECO touches beside the engine and from any repair of its cells. The routed repair holds the loop's nets, so that its hold pads go elsewhere, and the loop is reported before and after the ECO by the flow and at sign-off.
+
+The new logic lies on the paths from the engine's state to the slot selects: the pointers, the skip compare with flight_valid, the choice between P[w] and P[w] + 1, and the merge of the stepping way's choice into victim_slot, beside the phase register's next-state logic that already loads them. In the lp layout, every cell off the clock tree whose paths had setup slack above 30 ps after routing was swapped to RVT. The cells around the ECO therefore sit at 30 ps of slack or just above it, and the ECO's own cells come from synthesis with the flavours that its timing needs. The routed repair after the ECO takes the margins of the lp revision's own routed repair: 20 ps of setup and 2 ps of hold on top of the constraints' uncertainty, with the lp revision's delay cells allowed for hold. It resizes or pads only where a path misses. Before the ECO the lp layout has +29.6 ps of setup and +6.1 ps of hold by the flow's extraction, so no path misses those margins, and the repair acts only on what the ECO changes.
+
+Figures
+~~~~~~~
+
+The ECO's cells are counted against the lp revision's final database: added, removed, moved and resized. The limit is at most 300 added or moved, as the sign-off goal cells_changed counts them. A resize that shifts a cell counts as a move, and a resize in place is reported beside the count. Area, hold buffers and power are recorded beside the lp revision's, and its own targets do not bind the lp-eco revision. Every other target of the specification applies as to every revision.
