@@ -9,14 +9,16 @@ SIGNOFF_CORES ?= 8
 
 include tools/tools.mk
 
-# RTL from design.json, or from the patched copy's for the eco revision, else the packages and then the rest of rtl/
+# RTL from design.json, or from the patched copy's for the two ECO revisions, else the packages and then the rest
+# of rtl/
 REVISION ?= base
 export REVISION
+ECO_REVISIONS := eco lp_eco
 ECO_SOURCE ?= build/eco/source
-DESIGN_JSON = $(if $(filter eco,$(REVISION)),$(ECO_SOURCE)/design.json,design.json)
+DESIGN_JSON = $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(ECO_SOURCE)/design.json,design.json)
 RTL_FILES ?= $(shell if [ -f $(DESIGN_JSON) ]; then \
     python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON); \
-    elif [ "$(REVISION)" = eco ]; then echo $(DESIGN_JSON)-is-missing; \
+    elif [ -n "$(filter $(ECO_REVISIONS),$(REVISION))" ]; then echo $(DESIGN_JSON)-is-missing; \
     else ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$$'; fi)
 
 LOGS := $(BUILD)/logs
@@ -86,10 +88,10 @@ detail_route: global_route
 route_eco: detail_route
 	$(call stage,route_eco,$(STAMPS)/detail_route $(LAYOUT_HOOKS) flow/sram_hold.tcl flow/route_eco.tcl,$(BUILD)/route_eco.odb,$(LAYOUT) flow/route_eco.tcl)
 
-# The eco revision fills the database that its ECO stage leaves, the base the one of route_eco.
+# The ECO revisions fill the database that their ECO stage leaves, the others the one of route_eco.
 ECO_BUILD ?= build/eco
 BASE_BUILD ?= build/$(DESIGN)
-FINISH_FROM := $(if $(filter eco,$(REVISION)),eco,route_eco)
+FINISH_FROM := $(if $(filter $(ECO_REVISIONS),$(REVISION)),eco,route_eco)
 
 finish: $(FINISH_FROM)
 	$(call stage,finish,$(STAMPS)/$(FINISH_FROM) $(LAYOUT_HOOKS) flow/finish.tcl,$(BUILD)/final.def,FINISH_FROM=$(FINISH_FROM) $(LAYOUT) flow/finish.tcl)
@@ -121,9 +123,10 @@ views: gds timing_view_slow timing_view_typical timing_view_fast
 timing_view_%: finish
 	$(call stage,timing_view_$*,$(STAMPS)/finish $(SDC_FILES) $(LAYOUT_HOOKS) flow/timing_view.tcl,$(BUILD)/views/$(DESIGN)_$*.lib,VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl)
 
-# this revision's abstract and timing views against the base's, for a drop-in at the chip; the lp revision runs it
-# among its own checks
-VIEW_DROPIN = $(call own_check,$(OWN_CHECKS),view_dropin.py) $(BASE_BUILD)/views $(BUILD)/views
+# this revision's abstract and timing views against the base's, for a drop-in at the chip; the lp and lp_eco
+# revisions run it among their own checks, lp_eco with DROPIN_BUILD naming the base's build
+DROPIN_BUILD ?= $(BASE_BUILD)
+VIEW_DROPIN = $(call own_check,$(OWN_CHECKS),view_dropin.py) $(DROPIN_BUILD)/views $(BUILD)/views
 
 .PHONY: view-dropin view-dropin-fault
 view-dropin:
@@ -167,9 +170,11 @@ view-arcs-fault:
 	    > $(VIEW_ARCS_DIR)/planted.log 2>&1; then echo "view_arcs passed views with a planted arc"; exit 1; fi
 	@grep "result_valid\|^CHECK" $(VIEW_ARCS_DIR)/planted.log
 
-# the whole sign-off of the three revisions: the base, the ECO on the base's routed database, and the low-power
-# layout of the base RTL, which is judged against the base's pins, outline and straps
+# the whole sign-off of the four revisions: the base, the ECO on the base's routed database, the low-power layout
+# of the base RTL, which is judged against the base's pins, outline and straps, and the same ECO on the low-power
+# layout's routed database, judged against that layout and, for the chip's views, against the base
 LP_BUILD ?= build/lp
+LP_ECO_BUILD ?= build/lp_eco
 .PHONY: signoff-revision eco
 signoff:
 	@status=0; \
@@ -177,7 +182,10 @@ signoff:
 	$(MAKE) --no-print-directory eco-source && \
 	$(MAKE) --no-print-directory signoff-revision REVISION=eco BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=lp BUILD=$(LP_BUILD) BASE_BUILD=$(BUILD) || status=1; \
-	grep -h "^revision " $(BUILD)/logs/verdict.txt $(ECO_BUILD)/logs/verdict.txt $(LP_BUILD)/logs/verdict.txt; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=lp_eco BUILD=$(LP_ECO_BUILD) BASE_BUILD=$(LP_BUILD) \
+	    DROPIN_BUILD=$(BUILD) || status=1; \
+	grep -h "^revision " $(BUILD)/logs/verdict.txt $(ECO_BUILD)/logs/verdict.txt $(LP_BUILD)/logs/verdict.txt \
+	    $(LP_ECO_BUILD)/logs/verdict.txt; \
 	exit $$status
 
 # one revision: layout to GDS and views, the sign-off command, then the project's own checks
@@ -194,13 +202,15 @@ signoff-revision: views
 	    | tee $(LOGS)/verdict.txt; \
 	exit $$status
 
-# The eco revision: the patched RTL's synthesis, its difference from the base's synthesis, and the ECO script on
-# the base's routed database. Run with REVISION=eco BUILD=$(ECO_BUILD); the base is made first.
+# The ECO revisions: the patched RTL's synthesis, its difference from the routed netlist that it starts from, and
+# the ECO script on that routed database. Run with REVISION=eco BUILD=$(ECO_BUILD) on the base, or with
+# REVISION=lp_eco BUILD=$(LP_ECO_BUILD) BASE_BUILD=$(LP_BUILD) on the lp revision, which is made first.
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*))
+ECO_START_REVISION = $(if $(filter lp_eco,$(REVISION)),lp,base)
 eco:
-	@$(MAKE) --no-print-directory finish REVISION=base BUILD=$(BASE_BUILD)
+	@$(MAKE) --no-print-directory finish REVISION=$(ECO_START_REVISION) BUILD=$(BASE_BUILD)
 	@$(MAKE) --no-print-directory eco-source
-	@$(MAKE) --no-print-directory synth REVISION=eco BUILD=$(BUILD)
+	@$(MAKE) --no-print-directory synth REVISION=$(REVISION) BUILD=$(BUILD)
 	$(call stage,eco,$(BASE_BUILD)/stamps/finish $(STAMPS)/synth flow/eco_diff.py flow/eco.tcl flow/settings.tcl \
 	    $(SDC_FILES) $(LAYOUT_HOOKS) flow/sram_hold.tcl,$(BUILD)/eco.odb,\
 	    python3 flow/eco_diff.py $(BASE_BUILD)/final.v $(BUILD)/synth/$(DESIGN).v $(BUILD)/eco_patch.txt $(ECO_LIBERTY) && \
@@ -410,8 +420,10 @@ own_check = BUILD_DIR=$(BUILD) CHECK_DIR=$(1) RTL_FILES="$(RTL_FILES)" THREADS=$
 XCHECK = $(call own_check,$(OWN_CHECKS),xcheck.py) $(BUILD)/final.v
 SCAN_SHIFT = $(call own_check,$(OWN_CHECKS),scan_shift.py) $(BUILD)/final.v $(BUILD)/scan_chains.txt
 SLVT_SHARE = $(call own_check,$(OWN_CHECKS),slvt_share.py) $(BUILD)/final.v
-OUTLINE = $(call own_check,$(OWN_CHECKS),outline.py) $(if $(filter eco,$(REVISION)),$(BASE_BUILD),$(BUILD))/pdn.def
+OUTLINE = $(call own_check,$(OWN_CHECKS),outline.py) $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(BASE_BUILD),$(BUILD))/pdn.def
 GRID_FROZEN = $(call own_check,$(OWN_CHECKS),grid_frozen.py) $(BASE_BUILD)/final.def $(BUILD)/final.def
+FROZEN_EXCEPT = $(call own_check,$(OWN_CHECKS),frozen_except.py) signoff/$(DESIGN)_$(REVISION).toml \
+                $(BUILD)/reports/eco_cells.txt
 
 # The lp revision's own targets, held on top of the specification's. The other revisions get empty bars.
 HOLD_BUFFERS_MAX_lp := 1266
@@ -424,7 +436,7 @@ HOLD_BUFFERS = HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_$(REVISION)) $(call own_check
 HANDSHAKE_RULES = $(call own_check,$(OWN_CHECKS),handshake_rules.py) $(DESIGN_JSON)
 
 .PHONY: xcheck scan-shift slvt-share outline idle-power hold-buffers handshake-rules own-checks check-faults \
-    grid-frozen-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault pending-check-fault
+    grid-frozen-fault frozen-except-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault pending-check-fault
 
 xcheck: finish
 	@$(XCHECK)
@@ -485,8 +497,9 @@ own-checks: views
 	$(call barred_check,$(IDLE_POWER),idle_power) \
 	$(call barred_check,$(HOLD_BUFFERS),hold_buffers) \
 	$(HANDSHAKE_RULES) || status=1; \
-	$(if $(filter eco lp,$(REVISION)),$(GRID_FROZEN) || status=1;) \
-	$(if $(filter lp,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
+	$(if $(filter eco lp lp_eco,$(REVISION)),$(GRID_FROZEN) || status=1;) \
+	$(if $(filter $(ECO_REVISIONS),$(REVISION)),$(FROZEN_EXCEPT) || status=1;) \
+	$(if $(filter lp lp_eco,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
 	exit $$status
 
 # Each check must fail on a copy of the layout with a fault planted in it, and must fail, not pass, on a missing input.
@@ -504,6 +517,14 @@ grid-frozen-fault:
 	@mkdir -p $(FAULTS)
 	@python3 tests/cases/plant_grid_fault.py $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def
 	$(call planted,grid_frozen,$(call own_check,$(FAULTS),grid_frozen.py) $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def,grid_frozen.py)
+
+# The exceptions check of an ECO revision must fail on a copy of its configuration that excepts a cell which the
+# ECO did not remove, as a name left from another revision's database would be.
+frozen-except-fault:
+	@mkdir -p $(FAULTS)
+	@sed 's/^except = \[/except = ["_00000_", /' signoff/$(DESIGN)_$(REVISION).toml > $(FAULTS)/stale_except.toml
+	$(call planted,frozen_except,$(call own_check,$(FAULTS),frozen_except.py) $(FAULTS)/stale_except.toml \
+	    $(BUILD)/reports/eco_cells.txt,frozen_except.py)
 
 # The hold buffer count must fail on a copy of the routed database with one buffer more than the lp revision's
 # limit planted ahead of register inputs, judged against that limit. The copy exceeds it whatever the revision.
@@ -552,6 +573,8 @@ check-faults: views
 	$(call planted,xcheck,$(call own_check,$(FAULTS),xcheck.py) $(FAULTS)/lost_reset.v,xcheck.py)
 	$(call planted,scan_shift,$(call own_check,$(FAULTS),scan_shift.py) $(FAULTS)/broken_chain.v \
 	    $(BUILD)/scan_chains.txt,scan_shift.py)
+	$(call planted,scan_shift,$(call own_check,$(FAULTS),scan_shift.py) $(BUILD)/final.v \
+	    $(FAULTS)/unlisted_chain.txt,scan_shift.py)
 	$(call planted,slvt_share,$(call own_check,$(FAULTS),slvt_share.py) $(FAULTS)/slvt_everywhere.v,slvt_share.py)
 	$(call planted,outline,$(call own_check,$(FAULTS),outline.py) $(FAULTS)/wider_outline.def,outline.py)
 	$(call planted,idle_power,$(call own_check,$(FAULTS),idle_power.py) $(FAULTS)/counter_at_idle.v \

@@ -1,6 +1,6 @@
-# Functional ECO on the routed base database: the patch from flow/eco_diff.py is applied in place, the new
-# registers become scan flops on an existing clock leaf and in the scan chain beside them, new cells are placed
-# beside their loads and drivers, only touched nets are routed again, and misses are repaired before fill.
+# Functional ECO on a routed database, the base's or the lp revision's: the patch from flow/eco_diff.py is applied
+# in place, the new registers become scan flops on an existing clock leaf and in a scan chain beside them, new cells
+# are placed beside their loads and drivers, only touched nets are routed again, and misses are repaired before fill.
 set ::clock_tree_built 1
 source flow/settings.tcl
 source flow/scan_trace.tcl
@@ -47,9 +47,9 @@ proc check_pins {when} {
     if {$checked != $signals} { error "eco: the pin order file places $checked of $signals signal pins" }
     puts "eco: $checked pins at their places in $::pin_order_file ($when)"
 }
-check_pins "base"
+check_pins "start"
 
-# the base's places, for the figures at the end
+# the start database's places and cells, for the figures at the end
 set start_places {}
 set start_masters {}
 foreach inst [$block getInsts] {
@@ -62,7 +62,7 @@ proc db_name {name} { string map {[ \\[ ] \\]} $name }
 proc find_inst {name} {
     set inst [$::block findInst [db_name $name]]
     if {$inst eq "NULL"} { set inst [$::block findInst $name] }
-    if {$inst eq "NULL"} { error "eco: no instance $name in the base database" }
+    if {$inst eq "NULL"} { error "eco: no instance $name in the start database" }
     return $inst
 }
 
@@ -72,7 +72,7 @@ proc patch_net {reference} {
     lassign $reference kind name pin
     switch $kind {
         driver {
-            # Repair may have removed the base's driver; its net then keeps the synthesized name.
+            # Repair may have removed the driver; its net then keeps the synthesized name.
             set inst [$::block findInst [db_name $name]]
             if {$inst ne "NULL"} {
                 set net [[$inst findITerm $pin] getNet]
@@ -80,7 +80,7 @@ proc patch_net {reference} {
                 return $net
             }
             set net [$::block findNet [db_name [lindex $reference 3]]]
-            if {$net eq "NULL"} { error "eco: neither the driver $name nor the net [lindex $reference 3] is in the base database" }
+            if {$net eq "NULL"} { error "eco: neither the driver $name nor the net [lindex $reference 3] is in the start database" }
             return $net
         }
         port {
@@ -147,7 +147,7 @@ foreach line [split [read $patch] \n] {
 close $patch
 puts "eco: [llength $added] cells added, [llength $new_registers] of them registers, [llength $rewired] registers rewired, [llength $removed_registers] registers removed"
 
-# scan chains of the base
+# scan chains of the start database
 set chains {}
 set chain_clock {}
 set channel [open $base/scan_chains.txt]
@@ -292,6 +292,7 @@ if {![dict size $leaves]} { error "eco: no ungated leaf of clk drives the engine
 set scan_enable [[$block findBTerm scan_en] getNet]
 # A leaf takes at most eco_leaf_sinks of them, so that no leaf's load grows by more than a few sinks.
 set joined {}
+set joined_registers {}
 foreach inst $new_registers {
     lassign [$inst getLocation] x y
     set best ""
@@ -307,41 +308,82 @@ foreach inst $new_registers {
     }
     if {$best eq ""} { error "eco: no clock leaf left for [$inst getName]" }
     dict incr joined [$best getName]
+    dict lappend joined_registers [$best getName] $inst
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $best
     puts "eco: [$inst getName] on clock leaf [$best getName]"
 }
 
-# scan: the new registers, ordered by x, go into the chain of the nearest flop of clk, ahead of it
-if {[llength $new_registers]} {
-    set centre_x 0
-    set centre_y 0
-    foreach inst $new_registers {
+# scan: each group of new registers, ordered by x, goes into a chain of clk ahead of a target flop
+proc clock_net_name {name} {
+    set net [[[$::block findInst $name] findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "" }
+    return [$net getName]
+}
+proc group_centre {registers} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
         lassign [$inst getLocation] x y
-        incr centre_x $x
-        incr centre_y $y
+        incr sum_x $x
+        incr sum_y $y
     }
-    set centre_x [expr {$centre_x / [llength $new_registers]}]
-    set centre_y [expr {$centre_y / [llength $new_registers]}]
+    list [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+}
+proc distance_to {name centre} {
+    lassign [[$::block findInst $name] getLocation] x y
+    expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}
+}
+set groups {}
+if {[llength $new_registers] && $lp} {
+    # The lp chains run leaf by leaf in order of falling clock arrival. The registers of each leaf go in after the
+    # last flop of a run of that leaf, ahead of the first flop of the next leaf, so that the hop into them is
+    # within the leaf and the hop out of them keeps the arrival order that the chain had there.
+    set new_names [lmap inst $new_registers { $inst getName }]
+    dict for {leaf registers} $joined_registers {
+        set centre [group_centre $registers]
+        set target ""
+        set best_distance 1e18
+        dict for {chain members} $chains {
+            if {[dict get $chain_clock $chain] ne "clk"} continue
+            for {set index 0} {$index + 1 < [llength $members]} {incr index} {
+                set name [lindex $members $index]
+                set next [lindex $members [expr {$index + 1}]]
+                if {[lsearch -exact $new_names $name] >= 0 || [clock_net_name $name] ne $leaf} continue
+                if {[clock_net_name $next] eq $leaf} continue
+                set distance [distance_to $name $centre]
+                if {$distance < $best_distance} {
+                    set target $next
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$target eq ""} { error "eco: no chain has a run of leaf $leaf with a flop after it" }
+        lappend groups $target $registers
+    }
+} elseif {[llength $new_registers]} {
+    # the base's chains are stitched by place: ahead of the flop of clk nearest to the registers' centre
+    set centre [group_centre $new_registers]
     set target ""
     set best_distance 1e18
     dict for {chain members} $chains {
         if {[dict get $chain_clock $chain] ne "clk"} continue
         foreach name [lrange $members 1 end] {
-            set inst [$block findInst $name]
-            lassign [$inst getLocation] x y
-            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            set distance [distance_to $name $centre]
             if {$distance < $best_distance} {
                 set target $name
                 set best_distance $distance
             }
         }
     }
+    lappend groups $target $new_registers
+}
+foreach {target registers} $groups {
     lassign [chain_of $target] chain index
     set next [$block findInst $target]
     set scan_in [[$next findITerm SI] getNet]
-    set ordered [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $new_registers]
+    set ordered [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $registers]
     foreach inst $ordered {
         [$inst findITerm SI] connect $scan_in
         [$inst findITerm SE] connect [[$next findITerm SE] getNet]
@@ -351,7 +393,7 @@ if {[llength $new_registers]} {
     [$next findITerm SI] connect $scan_in
     set members [dict get $chains $chain]
     dict set chains $chain [linsert $members $index {*}[lmap inst $ordered { $inst getName }]]
-    puts "eco: [llength $ordered] registers join scan chain $chain ahead of $target"
+    puts "eco: [llength $ordered] registers join scan chain $chain at position $index, ahead of $target"
 }
 set channel [open $build/scan_chains.txt w]
 dict for {chain members} $chains {
@@ -409,7 +451,9 @@ report_stage eco_route
 source flow/sram_hold.tcl
 set loop [relocation_nets]
 hold_loop $loop 1
+free_hold_cells 1
 repair_routed $rules $eco_setup_margin $eco_hold_margin $slew_margin $cap_margin {*}$signal_layers
+free_hold_cells 0
 hold_loop $loop 0
 check_routed $build/reports/eco_drc.rpt
 check_antennas -report_file $build/reports/eco_antennas.rpt
@@ -418,10 +462,12 @@ report_stage eco
 report_checks -path_delay max -path_group relocation -digits 1
 write_stage eco
 
-# figures against the base
+# figures against the start database, and the ECO's cells by kind in reports/eco_cells.txt
 set now {}
+set now_masters {}
 foreach inst [$block getInsts] {
     dict set now [$inst getName] [$inst getLocation]
+    dict set now_masters [$inst getName] [[$inst getMaster] getName]
 }
 set physical {}
 foreach name [dict keys $start_places] {
@@ -431,18 +477,30 @@ foreach name [dict keys $now] {
     if {[dict exists $physical $name] || [regexp {^FILLER} $name]} { dict unset now $name }
 }
 foreach name [dict keys $physical] { dict unset start_places $name }
-set count_added 0
-set count_moved 0
-set count_removed 0
+set counts {added 0 moved 0 removed 0 resized 0}
+set cells_report [open $build/reports/eco_cells.txt w]
 dict for {name place} $now {
     if {![dict exists $start_places $name]} {
-        incr count_added
-    } elseif {[dict get $start_places $name] ne $place} {
-        incr count_moved
+        dict incr counts added
+        puts $cells_report "added $name [dict get $now_masters $name]"
+        continue
+    }
+    if {[dict get $start_places $name] ne $place} {
+        dict incr counts moved
+        puts $cells_report "moved $name [dict get $now_masters $name]"
+    }
+    if {[dict get $start_masters $name] ne [dict get $now_masters $name]} {
+        dict incr counts resized
+        puts $cells_report "resized $name [dict get $start_masters $name] [dict get $now_masters $name]"
     }
 }
 dict for {name place} $start_places {
-    if {![dict exists $now $name]} { incr count_removed }
+    if {![dict exists $now $name]} {
+        dict incr counts removed
+        puts $cells_report "removed $name [dict get $start_masters $name]"
+    }
 }
-puts "eco figures: cells added $count_added, moved $count_moved, removed $count_removed (fill left out)"
+close $cells_report
+puts "eco figures: cells added [dict get $counts added], moved [dict get $counts moved],\
+    removed [dict get $counts removed], resized in place [dict get $counts resized] (fill left out)"
 check_pins "eco"

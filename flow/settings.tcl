@@ -1,12 +1,13 @@
 set design horcajo_em
 set build $::env(BUILD_DIR)
-# The layout revision: base, eco (the ECO on the base's routed database, which takes the base's settings) or lp,
-# the low-power layout of the base RTL, whose own settings are collected at the end of this file.
+# The layout revision: base, eco (the ECO on the base's routed database, which takes the base's settings), lp,
+# the low-power layout of the base RTL, whose own settings are collected at the end of this file, or lp_eco (the
+# same ECO on the lp revision's routed database, which takes the lp settings).
 set revision base
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
     set revision $::env(REVISION)
 }
-set lp [expr {$revision eq "lp"}]
+set lp [expr {$revision in {lp lp_eco}}]
 # the layout tool's own commands, named by the make include
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)

@@ -2,7 +2,7 @@ import re
 import sys
 from collections import Counter
 
-from check_support import ROOT, SRAM_MODEL, CheckError, cell_models, main, need, simulate, work_folder
+from check_support import ROOT, SRAM_MODEL, CheckError, cell_models, instances, main, need, simulate, work_folder
 
 CHAINS = 8
 HARNESS = ROOT / "scripts/scan_shift_tb.sv"
@@ -21,9 +21,23 @@ def chain_lengths(record):
     return [lengths[chain] for chain in range(CHAINS)]
 
 
+# The chain list must name every scan flop of the netlist once, so that a flop left out of the chains and out of the
+# list is not missed by the shift, which follows the list.
+def unlisted(netlist, record):
+    listed = Counter(line.split()[3].replace("\\", "") for line in need(record).read_text().splitlines())
+    flops = {name.replace("\\", "") for cell, name, pins in instances(netlist) if cell.startswith("SDF")}
+    findings = [f"{name} listed {count} times" for name, count in listed.items() if count > 1]
+    findings += [f"scan flop {name} in no chain" for name in sorted(flops - set(listed))]
+    findings += [f"listed {name} is no scan flop of the netlist" for name in sorted(set(listed) - flops)]
+    return findings
+
+
 def check():
     netlist = need(sys.argv[1])
     lengths = chain_lengths(sys.argv[2])
+    findings = unlisted(netlist, sys.argv[2])
+    if findings:
+        return False, f"the chain list and the netlist's scan flops differ: {'; '.join(findings[:4])}"
     folder = work_folder("scan_shift")
     models = cell_models(folder / "cells")
     plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]

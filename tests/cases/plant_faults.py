@@ -57,6 +57,19 @@ def broken_chain(netlist, record, target):
     raise SystemExit("chain 3 has fewer than ten flops")
 
 
+# scan shift: the chain list names chain 3's tenth flop by another name, so that the netlist's flop is in no listed
+# chain while every chain keeps its length
+def unlisted_flop(record, target):
+    lines = record.read_text().splitlines()
+    for index, line in enumerate(lines):
+        chain, position, clock, name = line.split()
+        if chain == "3" and position == "9":
+            lines[index] = f"{chain} {position} {clock} {name}_unlisted"
+            target.write_text("\n".join(lines) + "\n")
+            return
+    raise SystemExit("chain 3 has fewer than ten flops")
+
+
 # SLVT share: every RVT cell becomes its SLVT twin
 def slvt_everywhere(netlist, target):
     target.write_text(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", netlist.read_text()))
@@ -100,6 +113,7 @@ if __name__ == "__main__":
     netlist = build / "final.v"
     lost_reset(netlist, faults / "lost_reset.v")
     broken_chain(netlist, build / "scan_chains.txt", faults / "broken_chain.v")
+    unlisted_flop(build / "scan_chains.txt", faults / "unlisted_chain.txt")
     slvt_everywhere(netlist, faults / "slvt_everywhere.v")
     wider_outline(build / "pdn.def", faults / "wider_outline.def")
     counter_at_idle(netlist, faults / "counter_at_idle.v")
