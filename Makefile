@@ -269,6 +269,25 @@ eco-bench-on-base:
 	    { echo "eco-bench-on-base: the runs did not end as expected"; exit 1; }
 	@echo "eco-bench-on-base: the victim test and high_fill fail on the base RTL, the other runs pass"
 
+# The eco bench's victim and high_fill runs on routed netlists by sign-off gatesim: on the lp revision's, whose victim
+# choice is the base's, both fail from every start, and on the lp_eco revision's both pass.
+ECO_NETLIST_lp := --fail test=chains,then=victim --fail test=high_fill
+ECO_NETLIST_lp_eco :=
+
+.PHONY: eco-bench-on-lp eco-bench-on-netlist-lp eco-bench-on-netlist-lp_eco
+eco-bench-on-lp: eco-bench-on-netlist-lp eco-bench-on-netlist-lp_eco
+
+eco-bench-on-netlist-lp eco-bench-on-netlist-lp_eco: eco-bench-on-netlist-%:
+	@rm -rf $(NEGATIVE)/eco_on_$*
+	@$(MAKE) --no-print-directory eco-source ECO_SOURCE=$(NEGATIVE)/eco_on_$*/source
+	@$(NEGATIVE_RUN) config $(NEGATIVE)/eco_on_$*/source $(NEGATIVE)/eco_on_$*/signoff.toml --name $(DESIGN)-eco-on-$* \
+	    --run +test=chains --run +test=high_fill --netlist build/$*/final.v --layout build/$*/final.def
+	@signoff run $(NEGATIVE)/eco_on_$*/signoff.toml --only design,gatesim --out $(NEGATIVE)/eco_on_$*/signoff \
+	    -j $(THREADS) > $(NEGATIVE)/eco_on_$*/signoff.log 2>&1; grep "^SIGNOFF" $(NEGATIVE)/eco_on_$*/signoff.log; \
+	    $(NEGATIVE_RUN) verdict $(NEGATIVE)/eco_on_$*/signoff --netlists $(ECO_NETLIST_$*) || \
+	    { echo "eco-bench-on-netlist-$*: the runs did not end as expected"; exit 1; }
+	@echo "eco-bench-on-netlist-$*: the victim and high_fill runs end as expected on the $* netlist"
+
 # the chains run of each revision, with the chain end taking the highest free slot, must fail in the three-move case
 REVERSED_RUN_base := test=chains
 REVERSED_RUN_eco := test=chains,then=victim

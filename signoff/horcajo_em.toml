@@ -1,6 +1,7 @@
 include = ["signoff/horcajo_em.limits.toml", "signoff/horcajo_em_$variant.toml"]
 
-# the revision (base, or eco or lp with -D variant=eco or lp) and the flow's build folder, as make's BUILD
+# the revision (base, or eco, lp or lp_eco with -D variant) and the flow's build folder, as make's BUILD, and the
+# routed database that the revision is judged against
 [vars]
 variant = "base"
 build = "build/horcajo_em"

@@ -24,6 +24,8 @@ def write_config(arguments):
     for macro in tomllib.loads(Path(CONFIGURATION).read_text())["macro"]:
         models = ", ".join(f'"{model}"' for model in macro["model"])
         lines += ["", "[[macro]]", f'name = "{macro["name"]}"', f"model = [{models}]"]
+    if arguments.netlist:
+        lines += ["", "[files]", f'synth = "{arguments.netlist}"', f'def = "{arguments.layout}"']
     Path(arguments.config).write_text("\n".join(lines) + "\n")
 
 
@@ -39,9 +41,46 @@ def sections(lines):
     return found
 
 
+# Sign-off gatesim on a routed netlist: each run named by --fail must fail on both netlists (the synthesis slot and
+# the layout's) from every start, every other run must pass on both, and no item may end in an error.
+STARTS = "fails from seed1, seed2, seed3, ones: BENCH FAIL"
+
+
+def judge_netlists(arguments):
+    out = Path(arguments.out)
+    report_file = out / "report.json"
+    if not report_file.exists():
+        print(f"no report in {out}: the sign-off run did not end")
+        return 1
+    checks = json.loads(report_file.read_text())["checks"]
+    if "gatesim" not in checks:
+        print("gatesim: not run")
+        return 1
+    status = 0
+    seen = set()
+    for item in checks["gatesim"]["items"]:
+        netlist, _, name = item["name"].partition("/")
+        expected = "fail" if name in arguments.fail else "pass"
+        outcome = item["status"]
+        if outcome == "fail" and not item.get("text", "").startswith(STARTS):
+            outcome = "fail, not from every start"
+        print(f"{netlist:6} {name:34} {expected:9} {outcome}")
+        if outcome != expected:
+            status = 1
+        seen.add((netlist, name))
+    for netlist in ("synth", "final"):
+        for name in arguments.fail:
+            if (netlist, name) not in seen:
+                print(f"{netlist:6} {name:34} not run")
+                status = 1
+    return status
+
+
 # Each run named by --fail must fail and every other run must pass, and the section named by --section must hold
 # errors in every failing run.
 def judge(arguments):
+    if arguments.netlists:
+        return judge_netlists(arguments)
     out = Path(arguments.out)
     report_file = out / "report.json"
     if not report_file.exists():
@@ -99,10 +138,13 @@ def main():
     config.add_argument("config")
     config.add_argument("--name", required=True)
     config.add_argument("--run", action="append", default=[])
+    config.add_argument("--netlist", help="routed netlist for gatesim, with --layout")
+    config.add_argument("--layout", help="its DEF")
     verdict = commands.add_parser("verdict")
     verdict.add_argument("out")
     verdict.add_argument("--fail", action="append", default=[])
     verdict.add_argument("--section")
+    verdict.add_argument("--netlists", action="store_true", help="judge gatesim on the routed netlists")
     arguments = parser.parse_args()
     if arguments.command == "config":
         write_config(arguments)
