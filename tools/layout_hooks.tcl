@@ -33,3 +33,13 @@ proc check_routed {report} {
     detailed_route -check_only -output_drc $report
     check_wiring
 }
+
+# The same on a frozen database, where hold is padded only at ends that miss the margin: the ends that meet it
+# narrowly, which the routed repair would pad as well, are left as the frozen layout has them.
+proc repair_routed_frozen {rules setup_margin hold_margin slew_margin cap_margin bottom_layer top_layer} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -hold_args [list -hold_missed_only] \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
+        -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
