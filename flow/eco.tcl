@@ -445,6 +445,8 @@ detailed_route -output_drc $build/reports/eco_route_drc.rpt -bottom_routing_laye
     -top_routing_layer [lindex $signal_layers 1]
 
 # repair on extracted wires, with the loop held as in the base
+# Hold is padded only where it misses the margin. The routed repair would also pad ends of the frozen layout that
+# meet it narrowly, which the ECO did not touch, and count them as changed cells.
 set rules $platform/rcx_patterns.rules
 time_extracted $rules
 report_stage eco_route
@@ -452,7 +454,7 @@ source flow/sram_hold.tcl
 set loop [relocation_nets]
 hold_loop $loop 1
 free_hold_cells 1
-repair_routed $rules $eco_setup_margin $eco_hold_margin $slew_margin $cap_margin {*}$signal_layers
+repair_routed_frozen $rules $eco_setup_margin $eco_hold_margin $slew_margin $cap_margin {*}$signal_layers
 free_hold_cells 0
 hold_loop $loop 0
 check_routed $build/reports/eco_drc.rpt
