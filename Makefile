@@ -103,6 +103,13 @@ final_report: finish
 	$(call stage,final_report,$(STAMPS)/finish $(LAYOUT_HOOKS) flow/report_final.tcl,$(BUILD)/reports/final_timing.txt,$(LAYOUT) flow/report_final.tcl)
 	@tail -1 $(LOGS)/final_report.log
 
+# worst paths into and out of the victim choice's registers, outside make signoff
+.PHONY: victim-paths
+victim-paths: finish
+	@mkdir -p $(LOGS)
+	@$(LAYOUT) flow/report_victim_paths.tcl > $(LOGS)/victim_paths.log 2>&1 || { tail -20 $(LOGS)/victim_paths.log; exit 1; }
+	@grep -h "^victim\|slack\|^Startpoint\|^Endpoint\|^Mode\|^Corner" $(BUILD)/reports/victim_paths.txt
+
 final_picture: finish
 	$(call stage,final_picture,$(STAMPS)/finish flow/picture.tcl,$(BUILD)/final.png,BUILD_DIR=$(BUILD) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl)
 
