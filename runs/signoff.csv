@@ -57,3 +57,23 @@ horcajo_em-lp,setup_slack_ns,0.029796
 horcajo_em-lp,synth_cells,22349
 horcajo_em-lp,timed_endpoints,32600
 horcajo_em-lp,wire_length_um,569365
+horcajo_em-lp-eco,bench_fill_at_first_drop,91.73
+horcajo_em-lp-eco,bench_full_end_ns,106784
+horcajo_em-lp-eco,bench_full_start_ns,102302
+horcajo_em-lp-eco,bench_idle_end_ns,109046
+horcajo_em-lp-eco,bench_idle_start_ns,106805
+horcajo_em-lp-eco,bench_lookup_mpps,937.2
+horcajo_em-lp-eco,cell_area_um2,4609.12
+horcajo_em-lp-eco,cells_changed,120
+horcajo_em-lp-eco,core_area_um2,44157.1
+horcajo_em-lp-eco,die_area_um2,46029.9
+horcajo_em-lp-eco,excepted_endpoints,13744
+horcajo_em-lp-eco,exceptions,11
+horcajo_em-lp-eco,hold_slack_ns,0.003895
+horcajo_em-lp-eco,max_delays_ns,19.0667
+horcajo_em-lp-eco,period_ns,1.0667
+horcajo_em-lp-eco,power_mw,112.777
+horcajo_em-lp-eco,setup_slack_ns,0.029184
+horcajo_em-lp-eco,synth_cells,23438
+horcajo_em-lp-eco,timed_endpoints,32650
+horcajo_em-lp-eco,wire_length_um,570945
