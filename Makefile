@@ -120,6 +120,12 @@ layout-picture: detail_route
 	BUILD_DIR=$(BUILD) PICTURE_STAGE=detail_route PICTURE_WIDTH=360 PICTURE_WIRES=1 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
+# the ECO's cells around the victim choice, committed for an ECO revision's record
+.PHONY: eco-picture
+eco-picture: eco
+	BUILD_DIR=$(BUILD) PICTURE_FILE=runs/$(REVISION)_cells.png QT_QPA_PLATFORM=offscreen \
+	    timeout 300 openroad -gui -no_init flow/picture_eco.tcl > $(LOGS)/eco_picture.log 2>&1
+
 # hand-off views: each corner's timing view in a session of its own
 views: gds timing_view_slow timing_view_typical timing_view_fast
 	$(call stage,views,$(STAMPS)/finish flow/views.tcl,$(BUILD)/views/$(DESIGN).spef,$(LAYOUT) flow/views.tcl)
@@ -446,7 +452,9 @@ own_check = BUILD_DIR=$(BUILD) CHECK_DIR=$(1) RTL_FILES="$(RTL_FILES)" THREADS=$
 XCHECK = $(call own_check,$(OWN_CHECKS),xcheck.py) $(BUILD)/final.v
 SCAN_SHIFT = $(call own_check,$(OWN_CHECKS),scan_shift.py) $(BUILD)/final.v $(BUILD)/scan_chains.txt
 SLVT_SHARE = $(call own_check,$(OWN_CHECKS),slvt_share.py) $(BUILD)/final.v
-OUTLINE = $(call own_check,$(OWN_CHECKS),outline.py) $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(BASE_BUILD),$(BUILD))/pdn.def
+# the ECO revisions' outline is that of the database that they start from
+OUTLINE_BUILD = $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(BASE_BUILD),$(BUILD))
+OUTLINE = $(call own_check,$(OWN_CHECKS),outline.py) $(OUTLINE_BUILD)/pdn.def
 GRID_FROZEN = $(call own_check,$(OWN_CHECKS),grid_frozen.py) $(BASE_BUILD)/final.def $(BUILD)/final.def
 FROZEN_EXCEPT = $(call own_check,$(OWN_CHECKS),frozen_except.py) signoff/$(DESIGN)_$(REVISION).toml \
                 $(BUILD)/reports/eco_cells.txt
@@ -595,7 +603,7 @@ pending-check-fault:
 
 check-faults: views
 	@mkdir -p $(FAULTS)
-	@python3 tests/cases/plant_faults.py $(BUILD) $(FAULTS)
+	@python3 tests/cases/plant_faults.py $(BUILD) $(FAULTS) $(OUTLINE_BUILD)
 	$(call planted,xcheck,$(call own_check,$(FAULTS),xcheck.py) $(FAULTS)/lost_reset.v,xcheck.py)
 	$(call planted,scan_shift,$(call own_check,$(FAULTS),scan_shift.py) $(FAULTS)/broken_chain.v \
 	    $(BUILD)/scan_chains.txt,scan_shift.py)
@@ -603,8 +611,9 @@ check-faults: views
 	    $(FAULTS)/unlisted_chain.txt,scan_shift.py)
 	$(call planted,slvt_share,$(call own_check,$(FAULTS),slvt_share.py) $(FAULTS)/slvt_everywhere.v,slvt_share.py)
 	$(call planted,outline,$(call own_check,$(FAULTS),outline.py) $(FAULTS)/wider_outline.def,outline.py)
+	$(if $(filter $(ECO_REVISIONS),$(REVISION)),@echo "idle_power: no planted fault in an ECO revision (no victim counter)",\
 	$(call planted,idle_power,$(call own_check,$(FAULTS),idle_power.py) $(FAULTS)/counter_at_idle.v \
-	    $(BUILD)/views/$(DESIGN).spef,idle_power.py)
+	    $(BUILD)/views/$(DESIGN).spef,idle_power.py))
 	@$(MAKE) --no-print-directory hold-buffers-fault
 	@echo "check-faults: every check failed on its planted fault and on a missing input"
 

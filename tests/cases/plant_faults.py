@@ -115,5 +115,8 @@ if __name__ == "__main__":
     broken_chain(netlist, build / "scan_chains.txt", faults / "broken_chain.v")
     unlisted_flop(build / "scan_chains.txt", faults / "unlisted_chain.txt")
     slvt_everywhere(netlist, faults / "slvt_everywhere.v")
-    wider_outline(build / "pdn.def", faults / "wider_outline.def")
-    counter_at_idle(netlist, faults / "counter_at_idle.v")
+    outline_build = Path(sys.argv[3]) if len(sys.argv) > 3 else build
+    wider_outline(outline_build / "pdn.def", faults / "wider_outline.def")
+    # the ECO revisions have no victim counter to plant
+    if "victim_counter" in netlist.read_text():
+        counter_at_idle(netlist, faults / "counter_at_idle.v")
