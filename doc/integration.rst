@@ -6,7 +6,28 @@ horcajo-em is delivered as one hardened block, ``horcajo_em``, with twelve SRAMs
 Views
 -----
 
-Three revisions are delivered: the base, the eco revision, whose victim choice uses a pointer per way (see the specification, section "Victim choice in the eco revision"), and the lp revision, a low-power layout of the base RTL that replaces the base in the chip's floorplan (see the specification, section "Low-power layout"). ``make views`` builds the base's hand-off views into ``build/horcajo_em/views/`` from its routed database, ``make views REVISION=eco BUILD=build/eco`` the eco revision's into ``build/eco/views/``, from the ECO applied to the base's routed database, and ``make views REVISION=lp BUILD=build/lp`` the lp revision's into ``build/lp/views/``. ``make signoff`` builds all three.
+Four revisions are delivered, as two pairs of a layout and its next stepping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Revision
+     - Views, from ``make views``
+   * - Base layout
+     - base: the frozen base revision
+     - ``build/horcajo_em/views/``
+   * -
+     - eco: the victim-choice ECO on the base's routed database (specification, section "Victim choice in the eco revision")
+     - ``build/eco/views/``, with ``REVISION=eco BUILD=build/eco``
+   * - Low-power layout
+     - lp: a low-power layout of the base RTL that replaces the base in the chip's floorplan (specification, section "Low-power layout")
+     - ``build/lp/views/``, with ``REVISION=lp BUILD=build/lp``
+   * -
+     - lp_eco: the same ECO on the lp revision's routed database (specification, section "ECO on the low-power layout")
+     - ``build/lp_eco/views/``, with ``REVISION=lp_eco BUILD=build/lp_eco BASE_BUILD=build/lp``
+
+A chip that tapes out the base layout changes to the eco revision at the next stepping, and one that tapes out the lp layout changes to the lp_eco revision. Each revision's views go with that revision alone: the netlists, parasitics, timing views and chain lists of the two layouts differ, while their abstracts, pins and outline are equal. ``make signoff`` builds all four.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +49,7 @@ Three revisions are delivered: the base, the eco revision, whose victim choice u
    * - Scan chains
      - ``horcajo_em_scan_chains.txt``: chain, position from scan_in, clock and flip-flop of every scan flip-flop
 
-Since release 1.1 the abstract of every revision blocks each layer that the block uses over the whole die, apart from the pins, so it no longer follows the routing and the three revisions' abstracts are equal. The abstracts of release 1.0.2 drew the obstructions from the routed shapes.
+Since release 1.1 the abstract of every revision blocks each layer that the block uses over the whole die, apart from the pins, so it no longer follows the routing and the revisions' abstracts are equal. The abstracts of release 1.0.2 drew the obstructions from the routed shapes.
 
 The timing views leave out the block's internal exceptions that name a ``-through`` or ``-to`` point, as the model writer warns, so they can be pessimistic on the crossings. Each view is written from a constraint file without the port driver, so the clock port's driver is not counted into every arc.
 
@@ -39,7 +60,9 @@ The eco revision keeps the base's pins and pin order (``flow/horcajo_em.pins``),
 
 The ECO removed the victim counter's two flip-flops and 30 cells that lost their loads, and added 124 cells: twelve pointer flip-flops, as new sinks of three existing clock leaves and in scan chain 4 (754 flip-flops instead of 744), and 112 gates. So the GDS, netlist, SPEF and timing views differ. The port timing differs by the few ps listed below, since the change is inside the engine and no port path runs through it. The scan chain list differs in chain 4, which a chip-level scan test must take from the eco revision's own list.
 
-The lp revision keeps the base's pins and pin order, outline, power grid and SRAM places, so a chip floorplan made for the base takes it. The sign-off command's frozen table checks its ports, pins, pin order, outline and the M8 and M9 layers against the base's routed database, and the own checks ``grid_frozen`` and ``view_dropin`` check every supply wire and SRAM, and compare its abstract and timing views with the base's (``make view-dropin REVISION=lp BUILD=build/lp``). Everything inside differs: the netlist, the clock tree and its latency, the scan chain order, the parasitics and the timing views' values. The chip's scan patterns must come from the lp revision's own chain list, because the chains were stitched again after the clock tree and about half of the flip-flops changed the parity of their position. The functional ECO is not carried onto the lp revision.
+The lp revision keeps the base's pins and pin order, outline, power grid and SRAM places, so a chip floorplan made for the base takes it. The sign-off command's frozen table checks its ports, pins, pin order, outline and the M8 and M9 layers against the base's routed database, and the own checks ``grid_frozen`` and ``view_dropin`` check every supply wire and SRAM, and compare its abstract and timing views with the base's (``make view-dropin REVISION=lp BUILD=build/lp``). Everything inside differs: the netlist, the clock tree and its latency, the scan chain order, the parasitics and the timing views' values. The chip's scan patterns must come from the lp revision's own chain list, because the chains were stitched again after the clock tree and about half of the flip-flops changed the parity of their position.
+
+The lp_eco revision is to the lp revision what the eco revision is to the base. The ECO script that made the eco revision runs on the lp revision's routed database, with SRAMs, pins, power grid and clock tree frozen. It removed the counter's two flip-flops and 19 cells that lost their loads and added 119 cells: twelve pointer flip-flops, four each as new sinks of three existing clock leaves, and 107 gates. Its repair swapped four cells of the lp layout to LVT and sized one register up, which moved it in its row. The sign-off command's frozen table checks ports, pins, pin order, outline, clock tree, placement and the M8 and M9 layers against the lp revision's routed database, and the own checks ``grid_frozen``, ``frozen_except`` and ``view_dropin`` check every supply wire and SRAM, the table's exceptions against the ECO's cell report, and the abstract and timing views against the base's. The pointers joined scan chain 3 (745 flip-flops instead of 743 with the counter's two gone) and chain 4 twice (752 instead of 744), so the chip's scan patterns for the lp_eco revision come from its own chain list.
 
 ``view_dropin`` compares, for the abstract, the macro's name, class, size and origin, every pin's direction, use and port shapes by layer, and the obstruction area on each layer, and for each corner's timing view the library's units and conditions, the cells, pins, directions and every pin's arcs by related pin, timing type, sense and condition. These must be equal. The values of the arcs, the pin capacitances and limits and the cell area may differ, and the check lists the largest change of each kind. On the lp build that ``runs/`` record 12 describes, everything that must be equal was equal (273 pins, obstructions on 15 layers, 524 arcs in each corner), and the largest changes, lp less base, were:
 
@@ -83,6 +106,8 @@ The lp revision keeps the base's pins and pin order, outline, power grid and SRA
      - scan_out[1]
 
 The ring's ports keep their 3.6 ns budget with these changes. result_hit's output buffer is a BUFx2 of RVT in the lp revision, as result_ptr's are in both, where the base's repair had made it LVT, so its output transition at a load above the specification's 10 fF is slower. The chip's timing must therefore be run with each revision's own views.
+
+On the lp_eco build that ``runs/`` record 13 describes, ``view_dropin`` found everything that must be equal equal as well. Its largest changes against the base are those of the lp revision within 0.05 ps, apart from the late clock latency (+30.7, +16.7 and +8.8 ps at slow, typical and fast), which the four new sinks on each of three leaves add to, and the cell area (233.4 um2 under the base's instead of 245.6).
 
 Layout abstract of the SRAMs
 ----------------------------

@@ -1,6 +1,38 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the lp_eco revision, the functional ECO of the eco revision applied by the same script to the lp revision's routed database, so that the lp layout has its next stepping as the base has the eco revision. The base, eco and lp revisions stay as released. ``make signoff`` from an empty build folder at commit 73345ba built the four revisions and gave SIGNOFF PASS (--release) for the base, the eco, the lp and the lp_eco revision, with every own check passing but the lp revision's full-load power, which stays open and listed in ``tb/pending`` (runs/ record 13). The base's, the eco revision's and the lp revision's DEF, netlist, SPEF, chain list and timing views equal those of release 1.1. The four revisions are signed off at 73345ba, which holds the release's commits, the 8 commits from 226acc8 to 73345ba. The later commit 8f1251c lets the planted-fault targets run on the ECO revisions and adds the picture of the ECO's cells, outside ``make signoff``, and the commits after it change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The lp_eco revision: the patched RTL synthesized at the lp revision's high effort, the ECO script on the lp revision's routed database with the lp revision's hold cells, each leaf's new flip-flops stitched after that leaf's run in the lp chains, and a report of the ECO's cells by kind
+     - ``flow/eco.tcl``, ``flow/settings.tcl``, ``tools/synth.tcl``, the Makefile (``REVISION=lp_eco``)
+   * - The routed repair of both ECO revisions pads hold only at ends that miss the margin, so that it leaves ends of the frozen layout that meet it as they are. The eco revision's database is unchanged by it, since no repair ran there.
+     - ``tools/layout_hooks.tcl``, ``flow/eco.tcl``
+   * - The lp_eco revision's sign-off configuration, with the frozen table against the lp revision's routed database and the goal cells_changed
+     - ``signoff/horcajo_em_lp_eco.toml``
+   * - Own checks: the frozen table's exceptions against the ECO's cell report in both ECO revisions, and the scan shift check failing when the chain list does not name every scan flip-flop of the netlist once
+     - ``scripts/frozen_except.py``, ``scripts/scan_shift.py``, ``make frozen-except-fault``, ``make check-faults``
+   * - The eco bench's victim and high_fill runs on the lp and lp_eco netlists, and the worst paths into and out of the victim choice
+     - ``make eco-bench-on-lp``, ``make victim-paths``
+   * - The plan of the ECO on the lp layout and its review (P1 to P11)
+     - the specification (ECO on the low-power layout), the design review (Review of the lp-eco revision)
+   * - Figures of the lp_eco revision: 119 cells added and 1 moved, setup +29.2 ps, relocation loop +44.2 ps, hold +3.9 ps, 4,609 um2, 459 hold buffers, 8.98 mW and 0.95 mW (10.6%)
+     - runs/ record 13
+
+What the release does not settle:
+
+- The patch taps an existing net of the lp layout that a weak inverter drives, which cost the write-data paths into the SRAMs 53 ps before the routed repair took them back above its margin with five cells. The ECO script does not buffer new loads off existing nets.
+- The paths into and out of the victim choice were timed by the flow's extraction. The sign-off command's reports list the 20 worst ends of each group, and none of them is a victim-choice register.
+- CI does not build either ECO revision, since both start from a routed database.
+- The items that release 1.1 leaves open are unchanged, among them the lp revision's full-load power, listed in ``tb/pending``. The lp_eco revision has no bar of its own on power, area or hold buffers.
+
 Release 1.1
 -----------
 

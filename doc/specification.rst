@@ -308,7 +308,7 @@ This leaves about 450 ps of the 1066.7 ps period. The row registers sit at the f
 Freezes and revisions
 ---------------------
 
-The RTL froze at commit a0e7199, which also fixed the outline. The netlist froze at commit 7667b1b, where ``make signoff`` signed off the base revision (runs/ record 07). The eco revision, built on that base, was signed off at commit 48d591d (runs/ record 08), which changes no RTL or flow script. From then on the base revision's RTL, scripts and database are rebuilt unchanged. A change comes only as an ECO on the base's routed database, with its RTL and bench changes as patches in ``eco/``, or with a reason from a report, a review or a failing test. The eco revision is the one functional ECO of the requirements. The lp revision, a low-power layout of the same RTL with its own synthesis and layout settings, was signed off in release 1.1 (runs/ record 12, section "Low-power layout" below).
+The RTL froze at commit a0e7199, which also fixed the outline. The netlist froze at commit 7667b1b, where ``make signoff`` signed off the base revision (runs/ record 07). The eco revision, built on that base, was signed off at commit 48d591d (runs/ record 08), which changes no RTL or flow script. From then on the base revision's RTL, scripts and database are rebuilt unchanged. A change comes only as an ECO on the base's routed database, with its RTL and bench changes as patches in ``eco/``, or with a reason from a report, a review or a failing test. The eco revision is the one functional ECO of the requirements. The lp revision, a low-power layout of the same RTL with its own synthesis and layout settings, was signed off in release 1.1 (runs/ record 12, section "Low-power layout" below). The lp_eco revision, the same ECO on the lp revision's routed database, was signed off in release 1.2 (runs/ record 13, section "ECO on the low-power layout" below).
 
 Size and number of ways
 -----------------------
@@ -554,4 +554,6 @@ The new logic lies on the paths from the engine's state to the slot selects: the
 Figures
 ~~~~~~~
 
-The ECO's cells are counted against the lp revision's final database: added, removed, moved and resized. The limit is at most 300 added or moved, as the sign-off goal cells_changed counts them. A resize that shifts a cell counts as a move, and a resize in place is reported beside the count. Area, hold buffers and power are recorded beside the lp revision's, and its own targets do not bind the lp-eco revision. Every other target of the specification applies as to every revision.
+The ECO's cells are counted against the lp revision's final database: added, removed, moved and resized. The limit is at most 300 added or moved, as the sign-off goal cells_changed counts them. A resize that shifts a cell counts as a move, and a resize in place is reported beside the count.
+
+In the ECO run of runs/ record 13, the patch added 107 gates and the twelve pointers and removed the counter's two flip-flops and 19 gates. The pointers hang four each on leaves 27, 26 and 23, and joined chain 4 ahead of gen_way[1].u_bank.r_slot_hits[1] and ahead of u_engine.flight_way[1], and chain 3 ahead of u_key_stage.a_lookup_read. The routed repair swapped four cells to LVT and sized value_way[5] up, which moved it, so 119 cells were added and 1 moved. The loop kept its slack (+44.2 ps at sign-off). Area, hold buffers and power are recorded beside the lp revision's, and its own targets do not bind the lp-eco revision. Every other target of the specification applies as to every revision.

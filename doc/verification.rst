@@ -219,6 +219,11 @@ lp revision
 
 The lp revision is a layout of the base RTL, so its bench runs, mutants and coverage are the base's, and the locked bench is used unchanged. What the lp layout can break is covered on its own netlists: sign-off's gatesim runs every bench run on the synthesized and the final netlist of the lp revision (24 of 24 items passed on the build of record 12), sign-off's equiv and rtl compare its netlist with its synthesis and with the RTL, the own check xcheck runs the four-state reset check on it, and scan_shift shifts every chain of the lp revision's own chain list, which differs from the base's. The handshake rules run on the RTL and are the base's. CI builds the lp revision through scan stitching with its own synthesis settings, runs the stage, floorplan and pin order checks and the equivalence of that netlist with the RTL on it, and runs the sign-off command's early checks on its placed layout (steps lp_flow, lp_equivalence and lp_signoff_early of ``make ci``).
 
+lp_eco revision
+---------------
+
+The lp_eco revision is a layout of the eco revision's RTL, so its bench runs, mutants and coverage are the eco revision's, with the locked bench and its patch in ``eco/`` unchanged. Sign-off's gatesim runs every bench run on its synthesized and final netlists (24 of 24 items passed on the build of record 13), equiv and rtl compare its netlist with its synthesis and with the patched RTL, xcheck and scan_shift run on it as on every revision, and frozen_except holds the sign-off configuration's exceptions to the ECO's cell report. ``make eco-bench-on-lp`` shows that the ECO changes the lp layout's function. It runs the eco bench's victim and high_fill runs through gatesim, with the lp revision's final netlist as both netlists of a configuration of its own, and then with the lp_eco revision's. The target passes only when both runs fail from every start on both of the lp revision's netlists and pass on both of the lp_eco revision's. It is not part of CI, and it passed on the build of record 13. CI does not build the lp_eco revision.
+
 Eco bench on the base RTL
 -------------------------
 
