@@ -149,7 +149,7 @@ What happened
 The first ECO run on the lp database added 226 cells, moved 1 and resized 43. After the ECO's routing the flow's
 extraction read setup at +2.2 ps and hold at +5.9 ps. Setup below the repair's 20 ps margin made the routed repair
 run, and its hold step then padded 152 ends that met hold but narrowly, as the repair does by default: 107 delay
-cells and 38 resized cells, among them 33 of the lp revision's input buffers turned into delay cells. None of these
+cells and 38 resized cells, among them 35 of the lp revision's input buffers turned into delay cells. None of these
 ends had been touched by the ECO, and the lp revision's own routed repair had left them as they were, because its
 layout met both margins and no repair ran. The repair for frozen databases (commit 00853d2) pads hold only at ends
 that miss the margin. The second run added no hold cell and its hold stayed at +5.9 ps by the flow's extraction.
