@@ -38,8 +38,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 # The lp revision is built at high effort, which gave 1,635 fewer cells and 55 um2 less area for the same RTL. The
-# ECO on the lp layout synthesizes the patched RTL alike, so that its cones resemble the lp netlist's.
-if {[info exists ::env(REVISION)] && $::env(REVISION) in {lp lp_eco}} {
+# ECO on the lp layout synthesizes the patched RTL alike, so that its cones resemble the lp netlist's. The fast
+# grade takes high effort for its relocation loop, which it left 80 ps shorter after global routing in the lp trial.
+if {[info exists ::env(REVISION)] && $::env(REVISION) in {lp lp_eco fast}} {
     synthesize -effort high -stages $out/stages
 } else {
     synthesize -stages $out/stages
