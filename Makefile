@@ -13,9 +13,14 @@ include tools/tools.mk
 # of rtl/
 REVISION ?= base
 export REVISION
+# The core period in ps by revision: the fast grade's own, the specification's for the others. The constraints,
+# synthesis and the layout read it from the environment.
+CORE_PERIOD_fast := 914.2
+CORE_PERIOD = $(or $(CORE_PERIOD_$(REVISION)),1066.7)
+export CORE_PERIOD
 ECO_REVISIONS := eco lp_eco
 ECO_SOURCE ?= build/eco/source
-DESIGN_JSON = $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(ECO_SOURCE)/design.json,design.json)
+DESIGN_JSON = $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(ECO_SOURCE)/design.json,$(if $(filter fast,$(REVISION)),design_fast.json,design.json))
 RTL_FILES ?= $(shell if [ -f $(DESIGN_JSON) ]; then \
     python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON); \
     elif [ -n "$(filter $(ECO_REVISIONS),$(REVISION))" ]; then echo $(DESIGN_JSON)-is-missing; \
@@ -24,11 +29,11 @@ RTL_FILES ?= $(shell if [ -f $(DESIGN_JSON) ]; then \
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
-# A stage runs again when the content of its inputs (files, and the stamp of the stage before) differs from what
-# its stamp holds, whatever the files' dates. Arguments: name, inputs, output, command.
+# A stage runs again when the content of its inputs (files, the core period, and the stamp of the stage before)
+# differs from what its stamp holds, whatever the files' dates. Arguments: name, inputs, output, command.
 define stage
 	@mkdir -p $(LOGS) $(STAMPS)
-	@digest=$$( (echo "$(2)"; cat $(2)) | sha256sum | cut -c1-16); \
+	@digest=$$( (echo "$(2) $(CORE_PERIOD)"; cat $(2)) | sha256sum | cut -c1-16); \
 	if [ -f $(3) ] && [ "$$digest" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	    echo "$(1): up to date"; \
 	else \
@@ -183,11 +188,13 @@ view-arcs-fault:
 	    > $(VIEW_ARCS_DIR)/planted.log 2>&1; then echo "view_arcs passed views with a planted arc"; exit 1; fi
 	@grep "result_valid\|^CHECK" $(VIEW_ARCS_DIR)/planted.log
 
-# the whole sign-off of the four revisions: the base, the ECO on the base's routed database, the low-power layout
-# of the base RTL, which is judged against the base's pins, outline and straps, and the same ECO on the low-power
-# layout's routed database, judged against that layout and, for the chip's views, against the base
+# the whole sign-off of the five revisions: the base, the ECO on the base's routed database, the low-power layout
+# of the base RTL, which is judged against the base's pins, outline and straps, the same ECO on the low-power
+# layout's routed database, judged against that layout and, for the chip's views, against the base, and the fast
+# grade, a layout of the base RTL at 1093.75 MHz with limits of its own, judged against the base like lp
 LP_BUILD ?= build/lp
 LP_ECO_BUILD ?= build/lp_eco
+FAST_BUILD ?= build/fast
 .PHONY: signoff-revision eco
 signoff:
 	@status=0; \
@@ -197,16 +204,19 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revision REVISION=lp BUILD=$(LP_BUILD) BASE_BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=lp_eco BUILD=$(LP_ECO_BUILD) BASE_BUILD=$(LP_BUILD) \
 	    DROPIN_BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=fast BUILD=$(FAST_BUILD) BASE_BUILD=$(BUILD) || status=1; \
 	grep -h "^revision " $(BUILD)/logs/verdict.txt $(ECO_BUILD)/logs/verdict.txt $(LP_BUILD)/logs/verdict.txt \
-	    $(LP_ECO_BUILD)/logs/verdict.txt; \
+	    $(LP_ECO_BUILD)/logs/verdict.txt $(FAST_BUILD)/logs/verdict.txt; \
 	exit $$status
 
 # one revision: layout to GDS and views, the sign-off command, then the project's own checks
-# SIGNOFF_ARGS may add --record, to renew runs/signoff.csv.
+# SIGNOFF_ARGS may add --record, to renew runs/signoff.csv. The fast grade has a top configuration of its own, with
+# its own limits; the other revisions are variants of the block's configuration.
 SIGNOFF_ARGS ?= --release
+SIGNOFF_CONFIG = $(if $(filter fast,$(REVISION)),signoff/$(DESIGN)_fast.toml,signoff/$(DESIGN).toml -D variant=$(REVISION))
 signoff-revision: views
 	@status=0; own=pass; \
-	signoff run signoff/$(DESIGN).toml -D variant=$(REVISION) -D build=$(BUILD) -D base=$(BASE_BUILD) -j $(SIGNOFF_CORES) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D base=$(BASE_BUILD) -j $(SIGNOFF_CORES) \
 	    $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|OPEN|N/A|ERROR) |^SIGNOFF" $(LOGS)/signoff.log; \
 	$(MAKE) --no-print-directory own-checks || { status=1; own=fail; }; \
@@ -459,12 +469,19 @@ GRID_FROZEN = $(call own_check,$(OWN_CHECKS),grid_frozen.py) $(BASE_BUILD)/final
 FROZEN_EXCEPT = $(call own_check,$(OWN_CHECKS),frozen_except.py) signoff/$(DESIGN)_$(REVISION).toml \
                 $(BUILD)/reports/eco_cells.txt
 
-# The lp revision's own targets, held on top of the specification's. The other revisions get empty bars.
+# The lp revision's own targets, held on top of the specification's, and the fast grade's full-load power: the
+# base's 9.21 mW scaled to its clock, which keeps the base's energy for each lookup. The other revisions get empty
+# bars.
 HOLD_BUFFERS_MAX_lp := 1266
 POWER_FULL_MAX_MW_lp := 8.75
 POWER_IDLE_MAX_MW_lp := 1.16
+POWER_FULL_MAX_MW_fast := 10.75
+# The workload of the power check runs at the revision's clock, from its design file. The ECO revisions run the
+# base's bench, whose workload their patch leaves as it is.
+POWER_DESIGN_JSON = $(if $(filter fast,$(REVISION)),design_fast.json,design.json)
 IDLE_POWER = POWER_FULL_MAX_MW=$(POWER_FULL_MAX_MW_$(REVISION)) POWER_IDLE_MAX_MW=$(POWER_IDLE_MAX_MW_$(REVISION)) \
-             $(call own_check,$(OWN_CHECKS),idle_power.py) $(BUILD)/final.v $(BUILD)/views/$(DESIGN).spef
+             DESIGN_FILE=$(POWER_DESIGN_JSON) $(call own_check,$(OWN_CHECKS),idle_power.py) $(BUILD)/final.v \
+             $(BUILD)/views/$(DESIGN).spef
 HOLD_BUFFERS = HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_$(REVISION)) $(call own_check,$(OWN_CHECKS),hold_buffers.py) \
                $(BUILD)/final.odb
 HANDSHAKE_RULES = $(call own_check,$(OWN_CHECKS),handshake_rules.py) $(DESIGN_JSON)
@@ -531,9 +548,9 @@ own-checks: views
 	$(call barred_check,$(IDLE_POWER),idle_power) \
 	$(call barred_check,$(HOLD_BUFFERS),hold_buffers) \
 	$(HANDSHAKE_RULES) || status=1; \
-	$(if $(filter eco lp lp_eco,$(REVISION)),$(GRID_FROZEN) || status=1;) \
+	$(if $(filter eco lp lp_eco fast,$(REVISION)),$(GRID_FROZEN) || status=1;) \
 	$(if $(filter $(ECO_REVISIONS),$(REVISION)),$(FROZEN_EXCEPT) || status=1;) \
-	$(if $(filter lp lp_eco,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
+	$(if $(filter lp lp_eco fast,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
 	exit $$status
 
 # Each check must fail on a copy of the layout with a fault planted in it, and must fail, not pass, on a missing input.
@@ -612,7 +629,7 @@ check-faults: views
 	$(call planted,slvt_share,$(call own_check,$(FAULTS),slvt_share.py) $(FAULTS)/slvt_everywhere.v,slvt_share.py)
 	$(call planted,outline,$(call own_check,$(FAULTS),outline.py) $(FAULTS)/wider_outline.def,outline.py)
 	$(if $(filter $(ECO_REVISIONS),$(REVISION)),@echo "idle_power: no planted fault in an ECO revision (no victim counter)",\
-	$(call planted,idle_power,$(call own_check,$(FAULTS),idle_power.py) $(FAULTS)/counter_at_idle.v \
+	$(call planted,idle_power,DESIGN_FILE=$(POWER_DESIGN_JSON) $(call own_check,$(FAULTS),idle_power.py) $(FAULTS)/counter_at_idle.v \
 	    $(BUILD)/views/$(DESIGN).spef,idle_power.py))
 	@$(MAKE) --no-print-directory hold-buffers-fault
 	@echo "check-faults: every check failed on its planted fault and on a missing input"

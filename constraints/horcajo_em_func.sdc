@@ -1,5 +1,9 @@
 # clocks
+# The core period is 1066.7 ps (937.5 MHz). A speed grade sets its own in CORE_PERIOD, the fast grade 914.2 ps.
 set core_period 1066.7
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set core_period $::env(CORE_PERIOD)
+}
 set mgmt_period 8000
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name mgmt_clk -period $mgmt_period [get_ports mgmt_clk]

@@ -19,9 +19,9 @@ foreach sram $srams {
 
 # The tree builder sizes the clock gates to drive their branches, up to x8, and takes SLVT ones where it can. A
 # gate switches at every edge of its clock, and an SLVT cell takes about half as much again of internal energy for
-# each edge as an LVT one, so the lp revision keeps its gates out of SLVT and at x4 at most, with buffers behind
-# them.
-if {$lp} {
+# each edge as an LVT one, so the lp and fast revisions keep their gates out of SLVT and at x4 at most, with
+# buffers behind them.
+if {$small_clock_gates} {
     set_dont_use {ICG*_ASAP7_75t_SL ICGx5* ICGx6* ICGx8* ICGx*DC*}
 }
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew
@@ -82,8 +82,8 @@ foreach sram $srams {
 detailed_placement
 check_placement -verbose
 
-# the lp revision's chains, stitched again by leaf
-if {$lp} {
+# the lp and fast revisions' chains, stitched again by leaf
+if {$chains_by_leaf} {
     set scan_arrival_step 4.0
     source flow/scan_reorder.tcl
     estimate_parasitics -placement

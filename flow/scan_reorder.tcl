@@ -1,4 +1,4 @@
-# lp revision: the chains stitched again once the clock tree stands
+# lp and fast revisions: the chains stitched again once the clock tree stands
 # The chains are stitched after global placement, before the tree exists, so neighbours in a chain sit on
 # different leaves of the tree, and the skew between those leaves is what most scan inputs were padded for. Each
 # chain keeps its flops, its clock and its last flop (which captures from no other clock). The other flops are

@@ -1,13 +1,20 @@
 set design horcajo_em
 set build $::env(BUILD_DIR)
 # The layout revision: base, eco (the ECO on the base's routed database, which takes the base's settings), lp,
-# the low-power layout of the base RTL, whose own settings are collected at the end of this file, or lp_eco (the
-# same ECO on the lp revision's routed database, which takes the lp settings).
+# the low-power layout of the base RTL, whose own settings are collected at the end of this file, lp_eco (the
+# same ECO on the lp revision's routed database, which takes the lp settings), or fast, the base RTL laid out for
+# the 1093.75 MHz grade.
 set revision base
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
     set revision $::env(REVISION)
 }
 set lp [expr {$revision in {lp lp_eco}}]
+set fast [expr {$revision eq "fast"}]
+# The lp revision's measures that cost the relocation loop nothing, which the fast grade takes as well: hold padded
+# with the kit's delay cells, clock gates kept small and out of SLVT, and chains stitched again by leaf.
+set hold_delay_cells [expr {$lp || $fast}]
+set small_clock_gates [expr {$lp || $fast}]
+set chains_by_leaf [expr {$lp || $fast}]
 # the layout tool's own commands, named by the make include
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
@@ -121,12 +128,12 @@ set fill_cells [concat {*}[lmap vt {L R SL} {
 }]]
 set physical_cells [concat $fill_cells TAPCELL_ASAP7_75t_L]
 
-# lp revision
+# hold delay cells of the lp and fast revisions
 # Hold is padded with the kit's delay cells, which give two to three times a BUFx2's delay for each cell and
 # about twice for each um2; the platform's bar on *xp* cells is lifted for them during hold repair only.
 # The hold cells are listed from the shortest delay to the longest, with each one's delay in ps for a light load
 # at the fast and the slow corner, from the kit's Liberty tables.
-if {$lp} {
+if {$hold_delay_cells} {
     set hold_cells {
         HB1xp67_ASAP7_75t_R 13 27
         HB2xp67_ASAP7_75t_R 20 41

@@ -73,11 +73,11 @@ proc hold_pad_pin {pin loop setup_reserve} {
 }
 
 # The cell that pads a hold miss of deficit ps at a pin. The base pads with
-# hold_buffer. The lp revision takes the shortest of its delay cells that covers the deficit at the fast corner,
+# hold_buffer. The lp and fast revisions take the shortest of its delay cells that covers the deficit at the fast corner,
 # unless its delay at the slow corner would take the pin's setup slack under the reserve; then the longest that
 # keeps the reserve, and at least the shortest.
 proc hold_pad_cell {deficit pin reserve} {
-    if {!$::lp} { return $::hold_buffer }
+    if {!$::hold_delay_cells} { return $::hold_buffer }
     set setup_slack [get_property $pin slack_max]
     if {![string is double -strict $setup_slack]} { set setup_slack 1e9 }
     set chosen ""
@@ -89,9 +89,9 @@ proc hold_pad_cell {deficit pin reserve} {
     return $chosen
 }
 
-# In the lp revision the delay cells are free for the hold repairs, and barred again after them.
+# In the lp and fast revisions the delay cells are free for the hold repairs, and barred again after them.
 proc free_hold_cells {free} {
-    if {!$::lp} return
+    if {!$::hold_delay_cells} return
     set cells {}
     foreach {cell fast slow} $::hold_cells { lappend cells $cell }
     if {$free} {

@@ -16,9 +16,13 @@ WORKLOAD = "+test=workload"
 STANDARD_GROUPS = ("Sequential", "Combinational", "Clock", "Pad")
 
 
-def bench_files():
-    bench = json.loads((ROOT / "design.json").read_text())["bench"]
-    return [need(ROOT / name) for name in bench["files"]]
+# The revision's design file gives the bench and the workload run's arguments, the clock period among them.
+def bench_setup():
+    bench = json.loads(need(ROOT / environment("DESIGN_FILE")).read_text())["bench"]
+    runs = [entry.split() for entry in bench["plusargs"] if entry.split()[0] == WORKLOAD]
+    if len(runs) != 1:
+        raise CheckError(f"the design file has {len(runs)} workload runs, not one")
+    return [need(ROOT / name) for name in bench["files"]], runs[0]
 
 
 def workload(label, status, output, folder):
@@ -82,16 +86,18 @@ def check():
     folder = work_folder(f"idle_power_{netlist.stem}")
     models = cell_models(folder / "cells")
     packages = [need(name) for name in rtl_files() if name.name.endswith("_pkg.sv")]
+    bench_files, workload_arguments = bench_setup()
 
     # The RTL run gives the windows' times, so that the netlist run dumps only from just before them.
     status, output = simulate("FOUR_STATE_SIM", "horcajo_em_tb", [*rtl_files(), SRAM_MODEL, *models,
-                                                                    *bench_files()], [WORKLOAD], folder, 600)
+                                                                    *bench_files], workload_arguments, folder, 600)
     full_start = workload("RTL", status, output, folder)[0]
     dump_from = max(full_start - 100.0, 0.0)
     dump = folder / "activity.vcd"
     status, output = simulate("FOUR_STATE_SIM", "power_activity_tb",
-                              [*packages, netlist, SRAM_MODEL, *models, *bench_files(), HARNESS],
-                              [WORKLOAD, f"+activity_from_ns={dump_from:.3f}", f"+activity_file={dump}"], folder, 3000)
+                              [*packages, netlist, SRAM_MODEL, *models, *bench_files, HARNESS],
+                              [*workload_arguments, f"+activity_from_ns={dump_from:.3f}", f"+activity_file={dump}"],
+                              folder, 3000)
     full_start, full_end, idle_start, idle_end = workload("netlist", status, output, folder)
     if full_start < dump_from:
         raise CheckError(f"the netlist run's full-rate window starts at {full_start} ns, before its dump")
@@ -124,9 +130,11 @@ def check():
         limits.append(f"{label} {maximum:.2f} mW")
         if results[name] > maximum:
             over.append(f"{label} {results[name]:.2f} mW")
+    period = next((word.split("=", 1)[1] + " ns" for word in workload_arguments if word.startswith("+period_ns=")),
+                  "the bench's default")
     figure = (f"idle {results['idle']:.2f} mW over full load {results['full']:.2f} mW = {ratio:.1f}%, "
               f"leakage {leakage_share:.2f}% of full load (standard cells, typical corner, windows "
-              f"{full_start:.0f} to {full_end:.0f} ns and {idle_start:.0f} to {idle_end:.0f} ns; "
+              f"{full_start:.0f} to {full_end:.0f} ns and {idle_start:.0f} to {idle_end:.0f} ns, clk period {period}; "
               f"limit{'s' if len(limits) > 1 else ''} {', '.join(limits)})")
     if over:
         figure += f"; over the limit: {', '.join(over)}"
