@@ -557,3 +557,176 @@ Figures
 The ECO's cells are counted against the lp revision's final database: added, removed, moved and resized. The limit is at most 300 added or moved, as the sign-off goal cells_changed counts them. A resize that shifts a cell counts as a move, and a resize in place is reported beside the count.
 
 In the ECO run of runs/ record 13, the patch added 107 gates and the twelve pointers and removed the counter's two flip-flops and 19 gates. The pointers hang four each on leaves 27, 26 and 23, and joined chain 4 ahead of gen_way[1].u_bank.r_slot_hits[1] and ahead of u_engine.flight_way[1], and chain 3 ahead of u_key_stage.a_lookup_read. The routed repair swapped four cells to LVT and sized value_way[5] up, which moved it, so 119 cells were added and 1 moved. The loop kept its slack (+44.2 ps at sign-off). Area, hold buffers and power are recorded beside the lp revision's, and its own targets do not bind the lp-eco revision. Every other target of the specification applies as to every revision.
+
+Fast grade
+----------
+
+The fast revision is a fourth layout of the base RTL, for a chip with seven 100GbE ports on each pipe instead of six. Seven ports of minimum-size frames give 7 x 148.81 = 1,041.7 Mpps, and one lookup per cycle covers them at 7 x 156.25 MHz = 1,093.75 MHz, with the same 4.8% of cycles left for updates as the base has at 937.5 MHz. The period is 914.29 ps, taken as 914.2 ps, rounded down to a tenth of a picosecond. The fast revision keeps the base's RTL of the netlist freeze, its floorplan, pins and pin order, power grid and SRAM places, so that it replaces the base in the chip's floorplan with the same outline, pins and M8 and M9 straps. It has its own synthesis, its own layout settings and its own sign-off configuration with the grade's limits. The base, eco, lp and lp_eco revisions are built as before.
+
+Clocks, constraints and the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional-mode constraints take the core period from CORE_PERIOD, which make sets by revision (914.2 ps for the fast revision, 1066.7 ps for the others) and the fast grade's sign-off configuration sets for its func mode. Nothing else in the constraints changes. The port delays stay in ns (key 430 ps, learn 480 ps, result 530 ps, ring 3.6 ns), so the neighbours keep their share and the block's own share shrinks with the period. The crossings' bounds are one core period, so they shrink with it. mgmt_clk stays at 8 ns and the shift mode at 10 ns, with the same uncertainties and derates.
+
+The testbench takes its clock from +period_ns. The fast revision's design file names the same sources and bench runs as the base's, with clk at 0.9142 ns and +period_ns=0.9142 on every bench run. The lookup rate, the gate-level runs and the workload whose activity gives the power are then at the fast clock. The own check idle_power takes the workload run's arguments from the revision's design file.
+
+Where the base misses the fast clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's routed database of release 1.2, timed by the flow's extraction at 914.2 ps, misses setup at 154 ends (worst -55.8 ps, total -2,156 ps) and meets hold (+4.2 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Failing ends
+     - Worst slack (ps)
+   * - Relocation loop, row registers to SRAM addresses
+     - 77 (with other paths into the addresses)
+     - -36.3
+   * - learn_valid into the queue's level counter
+     - 2
+     - -55.8
+   * - Event counters' increments, bits 28 to 31
+     - 22
+     - -54.5
+   * - Entry in flight into the value registers
+     - 34
+     - -38.7
+   * - Hash into the hash registers
+     - 19
+     - above -34
+   * - Key inputs, result outputs
+     - 0
+     - +66.0, +51.7
+
+Relocation loop at 914.2 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's worst loop path at sign-off (runs/ record 09) takes, from the row register's clock pin to the SRAM's address pin at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Base (ps)
+     - Fast budget (ps)
+   * - Row register clock to output
+     - 96.5
+     - 95
+   * - First inverter (INVx1, three loads, 165 ps slew) and a second inverter
+     - 183.4
+     - 90
+   * - Slot select
+     - 104.8
+     - 90
+   * - Transform, six XOR levels
+     - 296.8
+     - 270
+   * - Address mux
+     - 46.7
+     - 45
+   * - Buffer and wire to both SRAMs of the way (40.5 fF)
+     - 77.3
+     - 50
+   * - Data path
+     - 805.5
+     - 640
+   * - Launch latency of the row register
+     - 219.9
+     - 220
+   * - SRAM clock at the next edge: period + 161.7
+     - 1,228.4 (1066.7)
+     - 1,075.9 (914.2)
+   * - Uncertainty, SRAM setup, less reconvergence pessimism
+     - -72.2
+     - -72
+   * - Slack
+     - +130.9
+     - about +144
+
+The SRAMs take their edge 58 ps ahead of the row registers (section "Clock tree"), which the loop pays. At 914.2 ps the base's path is -21.7 ps at sign-off, and -36.3 ps by the flow. The fast revision closes it by these measures, none of which moves the SRAMs' clock:
+
+- Synthesis at high effort. In the lp trial the loop was +168 ps after global routing against +88 ps in the base (runs/ record 12), at the same SRAM clock.
+- The timing repairs at the fast period size the loop's first inverter and split the address mux's load into one driver for each SRAM, which the base's repair had no reason to do at +130 ps.
+- The loop stays its own path group, so the repairs weigh it apart from the rest.
+
+The budget's total is what these give together. The SRAMs' clock stays one buffer ahead of the registers. Taking it from the leaves would give the loop 58 ps and cost about 2,300 more SRAM-input pads (3,436 against 1,100 in the base, record 07), with their power. Taking it two buffers ahead, as the lp revision does, would take about 25 ps more from the loop. Neither is planned, and a change of the SRAMs' clock is weighed only against a budget of hold pads by class.
+
+The read data into the compare is the other path through the SRAMs, from the SRAM's clock to the compare registers. An SRAM clock that moves later gives that path less time by the same amount, which is a second reason to keep it where it is.
+
+Event counters and the learn queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst base path at the fast clock is a 32-bit event counter's increment, built as a ripple of 28 AND and OR gates with about 25 ps each (runs/ record 09), which arrives 54.5 ps late. Synthesis builds a carry network as wide as the clock needs, so at 914.2 ps it builds a shorter carry without an RTL change: a carry of five levels takes about 150 ps where the ripple takes over 700. The synthesis run of the fast revision reports its worst path and the clock as met by its estimate. The learn input's path into the queue's level counter (480 ps of input delay, then the count) is the same kind of logic, and the key input and result output keep +66 and +52 ps with the base's layout.
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+SLVT goes where the repairs put it, on the loop, the counters, the learn path and the value registers. The base has 5.7% SLVT cells and the limit is 28%. The fast revision is planned at 15% at most, to leave room in power: every SLVT cell takes about 60% more internal energy for each edge than its RVT twin. Clock gates stay out of SLVT and at x4 at most, as in the lp revision. Leakage is judged at the typical corner, where it is 0.3% of full load, and a doubling of SLVT adds well under 0.1 mW there.
+
+Hold
+~~~~
+
+Hold does not scale with the period. The fast revision takes the lp revision's measures that cost the loop nothing: chains stitched again by leaf after the tree (the base's 953 scan pads against 25 in lp) and hold padded with the kit's delay cells. A low-threshold cell that repair puts on a short path speeds it, so the routed repair's hold pass runs after the last setup pass, with its 2 ps margin over the constraints' 8 ps, as in the other revisions.
+
+IR drop
+~~~~~~~
+
+Each SRAM is taken as 7.0 mW, 84 mW for twelve, against 72 mW in the base. The cells take about 10.75 mW at full load. The base's drop of 1.90% comes almost all from the SRAMs and cells together, so scaled by the current (84 + 10.75 against 72 + 9.21 mW) it becomes about 2.2% per rail, under the 3% limit with the same grid.
+
+Power
+~~~~~
+
+The bar is the base's energy for each lookup at the faster clock: 9.21 mW x 1093.75 / 937.5 = 10.75 mW at full load, and the idle share at most 15% as in every revision. The base's layout scaled to the fast clock is at the bar, so what the speed costs in SLVT, sizing and drivers is paid for by the lp revision's measures. By class, from the base's breakdown (section "Where the base's area and power go") scaled to the fast clock, in uW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base scaled
+     - Fast budget
+     - Measure
+   * - Clock tree
+     - 2,080
+     - 1,850
+     - Clock gates at x4 at most and not SLVT (lp: 1,783 to 1,568 uW)
+   * - Registers
+     - 2,879
+     - 2,880
+     - none
+   * - Hold buffers
+     - 20
+     - 10
+     - Delay cells and chains by leaf
+   * - Repair buffers
+     - 2,071
+     - 2,250
+     - More repair at the fast period
+   * - SRAM input logic
+     - 99
+     - 70
+     - Fewer SRAM pads
+   * - SRAM output and compare
+     - 636
+     - 640
+     - none
+   * - Transform and hash
+     - 2,738
+     - 2,700
+     - Synthesis at high effort
+   * - Other logic
+     - 224
+     - 220
+     - none
+   * - Total
+     - 10,747
+     - 10,620
+     - at most 10,750
+
+The lp trial with high effort, delay cells, chains by leaf and small clock gates, before its threshold swap, gave 9.02 mW at 937.5 MHz, which is 10.52 mW at the fast clock. The fast revision does not take the lp revision's threshold swap, which costs the loop, nor its denser placement. The idle share of the base was 13.2%.
+
+Targets
+~~~~~~~
+
+Every other target of the specification stays at the same corners and margins: setup at SS, TT and FF with 5% OCV and 30 ps in both modes, hold at SS and FF with 8 ps, port budgets and port skew, the relocation step in one cycle, key to result in at most 6 cycles, SLVT at most 28% of cells, M1 to M7 for signal, DRC and LVS, antennas, full scan with every chain shifted, clock gating and no control output unknown after reset. The lookup rate is at least 1,041.7 Mpps at the bench's fast clock. The own checks of the fast revision are those of the lp revision: slvt_share, outline, idle_power with the 10.75 mW bar, scan_shift, xcheck, hold_buffers, handshake_rules, grid_frozen and view_dropin against the base's views.
