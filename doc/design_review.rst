@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. A second review of the plan later added the cases S1 to S5, the review of the eco revision the cases E1 to E7, the review of the lp revision the cases L1 to L15 and the review of the lp-eco revision the cases P1 to P11. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), with the section of the run in parentheses where one section holds the case. Murphi models are run by ``make model``, which also switches off each rule that a model needs and expects a counterexample. Where no bench run shows a case, the last column says so and names what the case rests on instead: a model, a sign-off check, one of the project's own checks, a run record or the structure of the design.
+The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. A second review of the plan later added the cases S1 to S5, the review of the eco revision the cases E1 to E7, the review of the lp revision the cases L1 to L15, the review of the lp-eco revision the cases P1 to P11 and the review of the fast grade the cases F1 to F10. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), with the section of the run in parentheses where one section holds the case. Murphi models are run by ``make model``, which also switches off each rule that a model needs and expects a counterexample. Where no bench run shows a case, the last column says so and names what the case rests on instead: a model, a sign-off check, one of the project's own checks, a run record or the structure of the design.
 
 First review
 ------------
@@ -314,3 +314,71 @@ The plan of the ECO on the low-power layout (the specification's section ECO on 
      - Test=chains (then=victim) and test=core_reset on the netlists by sign-off gatesim.
 
 The review found no fault in the room's capacity (281 um2 free against about 0.1 um2 for each of the eco revision's 124 cells) or in chain 3's parity after the counter's two flip-flops leave it. A run end that is a chain's last flip-flop was not worked, because the plan gives no chain lengths. The ECO script takes only a run end with a flip-flop after it.
+
+Review of the fast grade
+------------------------
+
+The plan of the fast grade (the specification's section Fast grade) was reviewed against the requirements alone, before the first layout of the fast revision. Its figures came from the base's routed database timed at 914.2 ps by the flow's extraction, from runs/ records 09 and 12, and from a bench run of the sign-off command at +period_ns=0.9142. The review found the loop table, the power table and the drop estimate to add up as printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The lp measures that the power table counts saved 224 uW at the fast clock in the lp trial (9.21 to 9.02 mW at 937.5 MHz), not 311 uW. With the table's own increases the total is 10,707 uW, 43 uW under the bar, and the table has no line for the SLVT cells that the speed adds. At 60% more internal energy, SLVT cells carrying more than 72 uW would take the block over 10.75 mW.
+     - high
+     - The table starts from the lp trial's 10,523 uW and has a line for the SLVT cells. The plan holds SLVT to 10% of cells and names the measure that pays for any excess: the lp revision's threshold swap to RVT on the routed layout, where setup keeps the routed margin and 10 ps more.
+     - Own check idle_power at 0.9142 ns with the 10.75 mW bar. The run record's power by class.
+   * - F2
+     - Reading CORE_PERIOD in the functional constraints leaves the base, eco, lp and lp_eco revisions and CI without a period, and the workload arguments of idle_power change for every revision.
+     - high
+     - None needed for the period: the constraints set 1066.7 ps and take CORE_PERIOD only where it is set, which make does by revision and the fast grade's sign-off configuration does for its func mode. The plan now says so. The released revisions' power check runs the base's design file, whose workload run has the same arguments as before.
+     - The four released revisions rebuilt by make after the change and compared with release 1.2's build, file by file (run record of the fast grade). CI's bench and early runs on the base.
+   * - F3
+     - An SRAM address pin ends both the loop and the short lookup path through the address mux. A hold pad after the mux that buys 14 ps at FF costs about 28 ps at SS, the whole gain of split drivers, and no setup pass follows the last hold pass.
+     - medium
+     - The flow holds the loop's nets during every hold repair, so the pads go on the lookup, sweep and engine address paths ahead of the mux and on the write data at the SRAM, as in the base. The plan now says so.
+     - The loop's slack after the routed repair by the flow and at sign-off. The hold buffers by class in the run record.
+   * - F4
+     - The worst path at 914.2 ps on the base's layout is learn_valid into the queue's level counter (-55.8 ps), a five-bit count whose carry restructuring saves 25 to 50 ps. The plan offers no measure for the rest of the path.
+     - medium
+     - The plan names the path and its budget: 914.2 - 480 - 30 ps from the mean clock arrival, with the input buffer, the wire from the west edge and the count. Synthesis at the fast period and the timing repairs work on it as on the loop. A miss after layout is recorded with its path and listed.
+     - The first placed run's report from learn_valid. Sign-off port budgets and setup.
+   * - F5
+     - Seven ports need 1,041.67 Mpps. With one cycle in 21 given to updates, 1,093.75 MHz gives 1,041.67 Mpps, below the 1,041.7 target, and the target is met only through rounding.
+     - low
+     - None needed: the bench's workload presents a key in every cycle of its full-rate window and measures the lookups, so the figure is the clock rate. At +period_ns=0.9142 it gave 1,094.1 Mpps. The updates use the cycles that the ports leave empty, which the period's derivation keeps at 4.8%.
+     - The sign-off bench's figure bench_lookup_mpps at 0.9142 ns (goal at least 1,041.7).
+   * - F6
+     - The drop estimate of about 2.2% is judged against the whole 3%, but the limit is shared between the block and the chip, whose grid also carries 7/6 of its current at the fast clock.
+     - medium
+     - The locked limit is 3% for the block, as for the base. The integration notes give the fast grade's drop beside the base's, so that the chip can keep its own drop within what remains.
+     - Sign-off ir at 7 mW per SRAM. The integration notes.
+   * - F7
+     - The loop and port budgets take the base tree's latencies, but the fast revision builds its own tree with x4 clock gates. The result port has 51.7 ps in the base, and the result registers' leaf latency costs it ps for ps.
+     - low
+     - The run record gives the fast tree's latencies at the row, result, key and SRAM clock pins, and the port budgets are judged on them.
+     - Sign-off port budgets and port skew. The run record.
+   * - F8
+     - The synthesis estimate has ideal clocks, so it can pass the ripple carry, which then misses by 54.5 ps after routing.
+     - low
+     - The run record gives the logic depth of the counters' bits 28 to 31 in the fast netlist and their routed slack.
+     - Sign-off setup. The run record's counter path.
+   * - F9
+     - SLVT rises about 2.6 times, and no corner is given for the idle bar. At SS and 100 C, leakage above 0.23 mW would take the idle share over 15%.
+     - low
+     - The idle share is judged at the typical corner, as in every revision (section "Where the base's area and power go"). The plan now says so.
+     - Own check idle_power, which reports the leakage share at the typical corner.
+   * - F10
+     - The fast grade has no ECO revision and keeps no loop margin for the victim-choice ECO, which would add about 50 ps to the loop.
+     - low
+     - The fast grade is released without the ECO, as the plan now says. The ECO keeps the slot select a register, so the loop gains loads and no gate: on the base it cost the loop 0.1 ps (runs/ record 08). An ECO revision of the fast grade would be a job of its own.
+     - None in this release.
+
+The review found no fault in the loop table's sums, in the drop scaling or in the key input's and result output's slack on the base's layout.
+

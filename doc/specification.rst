@@ -566,9 +566,9 @@ The fast revision is a fourth layout of the base RTL, for a chip with seven 100G
 Clocks, constraints and the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The functional-mode constraints take the core period from CORE_PERIOD, which make sets by revision (914.2 ps for the fast revision, 1066.7 ps for the others) and the fast grade's sign-off configuration sets for its func mode. Nothing else in the constraints changes. The port delays stay in ns (key 430 ps, learn 480 ps, result 530 ps, ring 3.6 ns), so the neighbours keep their share and the block's own share shrinks with the period. The crossings' bounds are one core period, so they shrink with it. mgmt_clk stays at 8 ns and the shift mode at 10 ns, with the same uncertainties and derates.
+The functional-mode constraints set the core period to 1066.7 ps and take CORE_PERIOD instead where it is set. make sets it by revision (914.2 ps for the fast revision, 1066.7 ps for the others), and the fast grade's sign-off configuration sets it for its func mode, so the released revisions and CI read the period that they always had. Nothing else in the constraints changes. The port delays stay in ns (key 430 ps, learn 480 ps, result 530 ps, ring 3.6 ns), so the neighbours keep their share and the block's own share shrinks with the period. The crossings' bounds are one core period, so they shrink with it. mgmt_clk stays at 8 ns and the shift mode at 10 ns, with the same uncertainties and derates.
 
-The testbench takes its clock from +period_ns. The fast revision's design file names the same sources and bench runs as the base's, with clk at 0.9142 ns and +period_ns=0.9142 on every bench run. The lookup rate, the gate-level runs and the workload whose activity gives the power are then at the fast clock. The own check idle_power takes the workload run's arguments from the revision's design file.
+The testbench takes its clock from +period_ns. The fast revision's design file names the same sources and bench runs as the base's, with clk at 0.9142 ns and +period_ns=0.9142 on every bench run. The lookup rate, the gate-level runs and the workload whose activity gives the power are then at the fast clock. The own check idle_power takes the workload run's arguments from the fast revision's design file, and the other revisions' from the base's, as before.
 
 Where the base misses the fast clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -658,17 +658,19 @@ The read data into the compare is the other path through the SRAMs, from the SRA
 Event counters and the learn queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst base path at the fast clock is a 32-bit event counter's increment, built as a ripple of 28 AND and OR gates with about 25 ps each (runs/ record 09), which arrives 54.5 ps late. Synthesis builds a carry network as wide as the clock needs, so at 914.2 ps it builds a shorter carry without an RTL change: a carry of five levels takes about 150 ps where the ripple takes over 700. The synthesis run of the fast revision reports its worst path and the clock as met by its estimate. The learn input's path into the queue's level counter (480 ps of input delay, then the count) is the same kind of logic, and the key input and result output keep +66 and +52 ps with the base's layout.
+A 32-bit event counter's increment is built in the base as a ripple of 28 AND and OR gates with about 25 ps each (runs/ record 09), which arrives 54.5 ps late at the fast clock. Synthesis builds a carry network as wide as the clock needs, so at 914.2 ps it builds a shorter carry without an RTL change: a carry of five levels takes about 150 ps where the ripple takes over 700. The synthesis estimate has ideal clocks and no derates, so the routed slack of bits 28 to 31 and their logic depth in the netlist are what show it.
+
+The worst path of the base's layout at the fast clock runs from learn_valid into the queue's five-bit level counter (-55.8 ps). It has 914.2 - 480 - 30 = 404 ps from the mean clock arrival, less the setup time, for the input buffer, the wire from the west edge, the handshake and the count. Synthesis at the fast period and the timing repairs work on it as on the loop. The key input and the result output keep +66 and +52 ps with the base's layout and tree. The fast revision builds its own tree, so its latencies at the key, result and row registers are taken from its own layout.
 
 Threshold flavours
 ~~~~~~~~~~~~~~~~~~
 
-SLVT goes where the repairs put it, on the loop, the counters, the learn path and the value registers. The base has 5.7% SLVT cells and the limit is 28%. The fast revision is planned at 15% at most, to leave room in power: every SLVT cell takes about 60% more internal energy for each edge than its RVT twin. Clock gates stay out of SLVT and at x4 at most, as in the lp revision. Leakage is judged at the typical corner, where it is 0.3% of full load, and a doubling of SLVT adds well under 0.1 mW there.
+SLVT goes where the repairs put it, on the loop, the counters, the learn path and the value registers. The base has 5.7% SLVT cells and the limit is 28%. The fast revision is planned at 10% at most, to leave room in power: every SLVT cell takes about 60% more internal energy for each edge than its RVT twin. Clock gates stay out of SLVT and at x4 at most, as in the lp revision. Leakage is judged at the typical corner, where it is 0.3% of full load, and a doubling of SLVT adds well under 0.1 mW there.
 
 Hold
 ~~~~
 
-Hold does not scale with the period. The fast revision takes the lp revision's measures that cost the loop nothing: chains stitched again by leaf after the tree (the base's 953 scan pads against 25 in lp) and hold padded with the kit's delay cells. A low-threshold cell that repair puts on a short path speeds it, so the routed repair's hold pass runs after the last setup pass, with its 2 ps margin over the constraints' 8 ps, as in the other revisions.
+Hold does not scale with the period. The fast revision takes the lp revision's measures that cost the loop nothing: chains stitched again by leaf after the tree (the base's 953 scan pads against 25 in lp) and hold padded with the kit's delay cells. A low-threshold cell that repair puts on a short path speeds it, so the routed repair's hold pass runs after the last setup pass, with its 2 ps margin over the constraints' 8 ps, as in the other revisions. An SRAM address pin ends both the loop and the short lookup path through the address mux. Every hold repair holds the loop's nets, so its pads go on the lookup, sweep and engine address paths ahead of the mux and on the write data at the SRAM, and none lands between the mux and the pin.
 
 IR drop
 ~~~~~~~
@@ -701,11 +703,11 @@ The bar is the base's energy for each lookup at the faster clock: 9.21 mW x 1093
      - Delay cells and chains by leaf
    * - Repair buffers
      - 2,071
-     - 2,250
+     - 2,150
      - More repair at the fast period
    * - SRAM input logic
      - 99
-     - 70
+     - 80
      - Fewer SRAM pads
    * - SRAM output and compare
      - 636
@@ -719,14 +721,18 @@ The bar is the base's energy for each lookup at the faster clock: 9.21 mW x 1093
      - 224
      - 220
      - none
+   * - SLVT cells that the repairs add, beyond the base's 5.7%
+     - 0
+     - 120
+     - SLVT held to 10% of cells
    * - Total
      - 10,747
-     - 10,620
+     - 10,650
      - at most 10,750
 
-The lp trial with high effort, delay cells, chains by leaf and small clock gates, before its threshold swap, gave 9.02 mW at 937.5 MHz, which is 10.52 mW at the fast clock. The fast revision does not take the lp revision's threshold swap, which costs the loop, nor its denser placement. The idle share of the base was 13.2%.
+The lp trial with high effort, delay cells, chains by leaf and small clock gates, before its threshold swap, gave 9.02 mW at 937.5 MHz, which is 10,523 uW at the fast clock, a saving of 224 uW on the base. The budget above keeps that saving and spends it on the repairs and the SLVT cells that the speed needs, which leaves about 100 uW under the bar. The fast revision does not take the lp revision's denser placement, and the lp revision's threshold swap to RVT on the routed layout, which costs the loop wherever it is applied, is held back as the measure for a full load over the bar. Power is judged at the typical corner, where leakage is 0.3% of full load, as in every revision. The idle share of the base was 13.2%.
 
 Targets
 ~~~~~~~
 
-Every other target of the specification stays at the same corners and margins: setup at SS, TT and FF with 5% OCV and 30 ps in both modes, hold at SS and FF with 8 ps, port budgets and port skew, the relocation step in one cycle, key to result in at most 6 cycles, SLVT at most 28% of cells, M1 to M7 for signal, DRC and LVS, antennas, full scan with every chain shifted, clock gating and no control output unknown after reset. The lookup rate is at least 1,041.7 Mpps at the bench's fast clock. The own checks of the fast revision are those of the lp revision: slvt_share, outline, idle_power with the 10.75 mW bar, scan_shift, xcheck, hold_buffers, handshake_rules, grid_frozen and view_dropin against the base's views.
+Every other target of the specification stays at the same corners and margins: setup at SS, TT and FF with 5% OCV and 30 ps in both modes, hold at SS and FF with 8 ps, port budgets and port skew, the relocation step in one cycle, key to result in at most 6 cycles, SLVT at most 28% of cells, M1 to M7 for signal, DRC and LVS, antennas, full scan with every chain shifted, clock gating and no control output unknown after reset. The lookup rate is at least 1,041.7 Mpps at the bench's fast clock. The own checks of the fast revision are those of the lp revision: slvt_share, outline, idle_power with the 10.75 mW bar, scan_shift, xcheck, hold_buffers, handshake_rules, grid_frozen and view_dropin against the base's views. The fast grade is released without the victim-choice ECO. That ECO keeps the slot select a register and cost the base's loop 0.1 ps (runs/ record 08), and an ECO revision of the fast grade would be a job of its own.
