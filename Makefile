@@ -115,6 +115,14 @@ victim-paths: finish
 	@$(LAYOUT) flow/report_victim_paths.tcl > $(LOGS)/victim_paths.log 2>&1 || { tail -20 $(LOGS)/victim_paths.log; exit 1; }
 	@grep -h "^victim\|slack\|^Startpoint\|^Endpoint\|^Mode\|^Corner" $(BUILD)/reports/victim_paths.txt
 
+# paths that the core period binds (counters, ports) and the clock arrival at the main registers, outside make
+# signoff
+.PHONY: grade-paths
+grade-paths: finish
+	@mkdir -p $(LOGS)
+	@$(LAYOUT) flow/report_grade_paths.tcl > $(LOGS)/grade_paths.log 2>&1 || { tail -20 $(LOGS)/grade_paths.log; exit 1; }
+	@grep -h "^core period\|slack\|^Startpoint\|^Endpoint\|^late clock arrival" $(BUILD)/reports/grade_paths.txt
+
 final_picture: finish
 	$(call stage,final_picture,$(STAMPS)/finish flow/picture.tcl,$(BUILD)/final.png,BUILD_DIR=$(BUILD) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl)
 
