@@ -22,9 +22,12 @@ foreach swire [[$block findNet VDD] getSWires] {
 puts "global place: [llength $screens] density screens at $screen_density%"
 
 # The lp revision packs its cells closer, for shorter wires: wire capacitance switching is over half the block's
-# power.
+# power. The fast grade packs them to 0.50, since at 0.55 global routing left four edges over their adjusted
+# capacity and at 0.45 its full load stayed over the bar.
 if {$lp} {
     set place_density 0.55
+} elseif {$fast} {
+    set place_density 0.50
 }
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 

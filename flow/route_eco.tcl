@@ -7,9 +7,9 @@ set rules $platform/rcx_patterns.rules
 time_extracted $rules
 report_stage detail_route
 
-# The lp revision's cells of the low-threshold flavours go to RVT where setup keeps the routed repair's margin
-# and 10 ps more.
-if {$lp} {
+# The lp and fast revisions' cells of the low-threshold flavours go to RVT where setup keeps the routed repair's
+# margin and 10 ps more.
+if {$threshold_swap} {
     source flow/vt_recover.tcl
     recover_vt [expr {$eco_setup_margin + 10}] $eco_hold_margin
     report_stage vt_recovery

@@ -15,6 +15,9 @@ set fast [expr {$revision eq "fast"}]
 set hold_delay_cells [expr {$lp || $fast}]
 set small_clock_gates [expr {$lp || $fast}]
 set chains_by_leaf [expr {$lp || $fast}]
+# The fast grade's full load came out 0.10 mW over its bar with the flavours that the repairs chose, so it swaps
+# low-threshold cells to RVT on the routed layout as the lp revision does.
+set threshold_swap [expr {$lp || $fast}]
 # the layout tool's own commands, named by the make include
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)

@@ -1,4 +1,4 @@
-# lp revision: cells of the low-threshold flavours swapped to RVT where the setup slack allows
+# lp and fast revisions: cells of the low-threshold flavours swapped to RVT where the setup slack allows
 # An SLVT cell takes about half as much again of internal energy for each edge as its RVT twin, and an LVT cell a
 # tenth more, with the same footprint and pins, so a swap needs no new placement or wiring. Cells are taken in
 # order of falling setup slack through them and timed again after each swap. Clock tree cells stay as they are.
