@@ -77,3 +77,22 @@ horcajo_em-lp-eco,setup_slack_ns,0.029184
 horcajo_em-lp-eco,synth_cells,23438
 horcajo_em-lp-eco,timed_endpoints,32650
 horcajo_em-lp-eco,wire_length_um,570945
+horcajo_em_fast,bench_fill_at_first_drop,90.3
+horcajo_em_fast,bench_full_end_ns,91477.2
+horcajo_em_fast,bench_full_start_ns,87638.4
+horcajo_em_fast,bench_idle_end_ns,93414.9
+horcajo_em_fast,bench_idle_start_ns,91495.5
+horcajo_em_fast,bench_lookup_mpps,1094.1
+horcajo_em_fast,cell_area_um2,4698.11
+horcajo_em_fast,core_area_um2,44157.1
+horcajo_em_fast,die_area_um2,46029.9
+horcajo_em_fast,excepted_endpoints,13724
+horcajo_em_fast,exceptions,11
+horcajo_em_fast,hold_slack_ns,0.005969
+horcajo_em_fast,max_delays_ns,18.9142
+horcajo_em_fast,period_ns,0.9142
+horcajo_em_fast,power_mw,131.574
+horcajo_em_fast,setup_slack_ns,0.030876
+horcajo_em_fast,synth_cells,22125
+horcajo_em_fast,timed_endpoints,32600
+horcajo_em_fast,wire_length_um,588736
