@@ -6,7 +6,7 @@ horcajo-em is delivered as one hardened block, ``horcajo_em``, with twelve SRAMs
 Views
 -----
 
-Four revisions are delivered, as two pairs of a layout and its next stepping:
+Five revisions are delivered: two pairs of a layout and its next stepping at 937.5 MHz, and the fast grade at 1093.75 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,11 @@ Four revisions are delivered, as two pairs of a layout and its next stepping:
    * -
      - lp_eco: the same ECO on the lp revision's routed database (specification, section "ECO on the low-power layout")
      - ``build/lp_eco/views/``, with ``REVISION=lp_eco BUILD=build/lp_eco BASE_BUILD=build/lp``
+   * - Fast grade
+     - fast: a layout of the base RTL closed at 1093.75 MHz for a pipe of seven 100GbE ports, which replaces the base in the chip's floorplan (specification, section "Fast grade")
+     - ``build/fast/views/``, with ``REVISION=fast BUILD=build/fast``
 
-A chip that tapes out the base layout changes to the eco revision at the next stepping, and one that tapes out the lp layout changes to the lp_eco revision. Each revision's views go with that revision alone: the netlists, parasitics, timing views and chain lists of the two layouts differ, while their abstracts, pins and outline are equal. ``make signoff`` builds all four.
+A chip that tapes out the base layout changes to the eco revision at the next stepping, and one that tapes out the lp layout changes to the lp_eco revision. The fast grade is for a chip with seven ports on each pipe instead of six, whose clk runs at 1093.75 MHz (914.2 ps). It has no next stepping: the victim-choice ECO has not been applied to it. Each revision's views go with that revision alone: the netlists, parasitics, timing views and chain lists of the layouts differ, while their abstracts, pins and outline are equal. ``make signoff`` builds all five.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +48,7 @@ A chip that tapes out the base layout changes to the eco revision at the next st
    * - Parasitics
      - ``horcajo_em.spef``
    * - Constraints
-     - ``horcajo_em_func.sdc``, ``horcajo_em_shift.sdc``
+     - ``horcajo_em_func.sdc``, ``horcajo_em_shift.sdc``, as read for the revision (the fast grade's with clk at 914.2 ps)
    * - Scan chains
      - ``horcajo_em_scan_chains.txt``: chain, position from scan_in, clock and flip-flop of every scan flip-flop
 
@@ -63,6 +66,8 @@ The ECO removed the victim counter's two flip-flops and 30 cells that lost their
 The lp revision keeps the base's pins and pin order, outline, power grid and SRAM places, so a chip floorplan made for the base takes it. The sign-off command's frozen table checks its ports, pins, pin order, outline and the M8 and M9 layers against the base's routed database, and the own checks ``grid_frozen`` and ``view_dropin`` check every supply wire and SRAM, and compare its abstract and timing views with the base's (``make view-dropin REVISION=lp BUILD=build/lp``). Everything inside differs: the netlist, the clock tree and its latency, the scan chain order, the parasitics and the timing views' values. The chip's scan patterns must come from the lp revision's own chain list, because the chains were stitched again after the clock tree and about half of the flip-flops changed the parity of their position.
 
 The lp_eco revision is to the lp revision what the eco revision is to the base. The ECO script that made the eco revision runs on the lp revision's routed database, with SRAMs, pins, power grid and clock tree frozen. It removed the counter's two flip-flops and 19 cells that lost their loads and added 119 cells: twelve pointer flip-flops, four each as new sinks of three existing clock leaves, and 107 gates. Its repair swapped four cells of the lp layout to LVT and sized one register up, which moved it in its row. The sign-off command's frozen table checks ports, pins, pin order, outline, clock tree, placement and the M8 and M9 layers against the lp revision's routed database, and the own checks ``grid_frozen``, ``frozen_except`` and ``view_dropin`` check every supply wire and SRAM, the table's exceptions against the ECO's cell report, and the abstract and timing views against the base's. The pointers joined scan chain 3 (745 flip-flops instead of 743 with the counter's two gone) and chain 4 twice (752 instead of 744), so the chip's scan patterns for the lp_eco revision come from its own chain list.
+
+The fast grade keeps the base's pins and pin order, outline, power grid and SRAM places, as the lp revision does, and the sign-off command's frozen table and the own checks ``grid_frozen`` and ``view_dropin`` check them against the base. Everything inside differs, and its timing views are those of a 914.2 ps clock, so a chip at 1093.75 MHz must take its netlist, parasitics, timing views, constraints and chain list from ``build/fast/views/``. The written constraints ``horcajo_em_func.sdc`` hold clk at 914.2 ps. The constraint files of the repository give the same period only with CORE_PERIOD=914.2 in the environment, as make sets it for ``REVISION=fast``. Its chains were stitched again after the tree, as in the lp revision.
 
 ``view_dropin`` compares, for the abstract, the macro's name, class, size and origin, every pin's direction, use and port shapes by layer, and the obstruction area on each layer, and for each corner's timing view the library's units and conditions, the cells, pins, directions and every pin's arcs by related pin, timing type, sense and condition. These must be equal. The values of the arcs, the pin capacitances and limits and the cell area may differ, and the check lists the largest change of each kind. On the lp build that ``runs/`` record 12 describes, everything that must be equal was equal (273 pins, obstructions on 15 layers, 524 arcs in each corner), and the largest changes, lp less base, were:
 
@@ -109,6 +114,8 @@ The ring's ports keep their 3.6 ns budget with these changes. result_hit's outpu
 
 On the lp_eco build that ``runs/`` record 13 describes, ``view_dropin`` found everything that must be equal equal as well. Its largest changes against the base are those of the lp revision within 0.05 ps, apart from the late clock latency (+30.7, +16.7 and +8.8 ps at slow, typical and fast), which the four new sinks on each of three leaves add to, and the cell area (233.4 um2 under the base's instead of 245.6).
 
+On the fast build that ``runs/`` record 14 describes, ``view_dropin`` found everything that must be equal equal. Its largest changes against the base at the slow corner are +26.6 ps of late clock latency at clk, +125.3 ps of clock to output at ring_out_data[30] on mgmt_clk, -417.5 ps of setup at ring_in_addr[0], +132.4 ps of output transition at result_hit, +14.9 fF of pin capacitance at scan_out[7], and 144.4 um2 less cell area. The minimum pulse width at clk is 42.8 ps shorter.
+
 Layout abstract of the SRAMs
 ----------------------------
 
@@ -142,7 +149,7 @@ The block bounds each reset to one period of its clock with the clock's latency 
 Clocks and resets
 -----------------
 
-clk (937.5 MHz) and mgmt_clk (125 MHz) enter on their own pins and are asynchronous to each other. The block has its own clock trees, with 191 to 206 ps of insertion on clk at SS in the last routed run. Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must balance to that latency. Both clocks must run while the resets are held. rst_n and mgmt_rst_n are asynchronous and independent. At power-up both must be held low for at least 8 mgmt_clk cycles.
+clk (937.5 MHz, and 1093.75 MHz in the fast grade) and mgmt_clk (125 MHz) enter on their own pins and are asynchronous to each other. The block has its own clock trees, with 191 to 206 ps of insertion on clk at SS in the last routed run. Port budgets count from the mean clock arrival at the block's registers, so the chip's tree must balance to that latency. Both clocks must run while the resets are held. rst_n and mgmt_rst_n are asynchronous and independent. At power-up both must be held low for at least 8 mgmt_clk cycles.
 
 Ports
 -----
@@ -172,12 +179,12 @@ Ports
      - south
      - 4.0 ns each way at the 100 MHz scan clock
 
-Every input is timed with a BUFx4_ASAP7_75t_L driver and every output with a 10 fF load. The pin order file written by the floorplan keeps the pin order between revisions.
+The fast grade keeps the same budgets at the pins in ps, so the neighbours keep their share of its shorter period. Every input is timed with a BUFx4_ASAP7_75t_L driver and every output with a 10 fF load. The pin order file written by the floorplan keeps the pin order between revisions.
 
 Power
 -----
 
-VDD and VSS pins are on M9. The block was signed off with one bump per rail every 50 um, the two rails' lattices offset by 25 um. The static drop inside the block is judged against 3% of 0.7 V with each SRAM at 6 mW. The drop of the chip grid up to the bumps comes on top, so the chip budget must leave room for the block's share.
+VDD and VSS pins are on M9. The block was signed off with one bump per rail every 50 um, the two rails' lattices offset by 25 um. The static drop inside the block is judged against 3% of 0.7 V with each SRAM at 6 mW, and at 7 mW in the fast grade, whose cells also draw more at its faster clock. The worst rail dropped 1.90% in the 937.5 MHz revisions and 2.22% in the fast grade (runs/ record 14). The drop of the chip grid up to the bumps comes on top, so the chip budget must leave room for the block's share.
 
 Test
 ----
