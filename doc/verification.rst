@@ -224,6 +224,11 @@ lp_eco revision
 
 The lp_eco revision is a layout of the eco revision's RTL, so its bench runs, mutants and coverage are the eco revision's, with the locked bench and its patch in ``eco/`` unchanged. Sign-off's gatesim runs every bench run on its synthesized and final netlists (24 of 24 items passed on the build of record 13), equiv and rtl compare its netlist with its synthesis and with the patched RTL, xcheck and scan_shift run on it as on every revision, and frozen_except holds the sign-off configuration's exceptions to the ECO's cell report. ``make eco-bench-on-lp`` shows that the ECO changes the lp layout's function. It runs the eco bench's victim and high_fill runs through gatesim, with the lp revision's final netlist as both netlists of a configuration of its own, and then with the lp_eco revision's. The target passes only when both runs fail from every start on both of the lp revision's netlists and pass on both of the lp_eco revision's. It is not part of CI, and it passed on the build of record 13. CI does not build the lp_eco revision.
 
+Fast grade
+----------
+
+The fast revision is a layout of the base RTL, so its RTL, bench and mutants are the base's. Its design file runs every bench run at +period_ns=0.9142, so the bench, sign-off's gatesim on the fast netlists, the workload's activity for power and the lookup rate are at the fast clock. On the build of record 14 the sign-off run passed 16 of 16 bench items and 24 of 24 gatesim items, with 1,094.1 Mpps. The mutants check caught 29 of 30 and 19 of 20 control mutants, as at 1.0667 ns. Coverage was 100% of lines and 99.5% of branches, against 100% of both at 1.0667 ns. The branch left out is a read window's access that waits for its grant (the update engine's READ_ACCESS phase in a cycle without a grant): at the faster clock the management side's read requests reach the core in other clk cycles, and in these runs every read found its grant at once. No run was added for it, because the bench is locked. handshake_rules passed its 12 runs at 0.9142 ns, and the high-fill run's fill at the first drop was 90.3%, against 92.19% at 1.0667 ns. CI runs the bench at 1.0667 ns only.
+
 Eco bench on the base RTL
 -------------------------
 

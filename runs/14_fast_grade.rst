@@ -291,7 +291,8 @@ Not checked
 - No ECO revision of the fast grade was built. The victim-choice ECO cost the base's loop 0.1 ps (record 08), and
   the fast loop has +33.9 ps at sign-off.
 - The counters and the learn path were timed only by the flow beyond the 20 worst paths of the sign-off reports.
-- The sign-off bench at 0.9142 ns covered 99.5% of the branches, against 100% at 1.0667 ns. The branch that the
-  faster clock leaves out was not looked for.
+- The sign-off bench at 0.9142 ns covered 99.5% of the branches, against 100% at 1.0667 ns. The branch left out is
+  a read window's access that waits for its grant, which no read met at the faster clock. The bench is locked, so
+  no run was added.
 - The high-fill run's fill at the first drop is 90.3% at 0.9142 ns, against 92.19% at 1.0667 ns, with the same RTL.
   The management clock's phase against clk moves the learns' timing. It is evidence, not a target.
