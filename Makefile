@@ -128,9 +128,11 @@ final_picture: finish
 
 route: gds final_report final_picture
 
-# the README's picture, committed: the routed layout before fill
+# the README's picture, committed: the routed layout before fill; LAYOUT_PICTURE names another file for another
+# revision's record
+LAYOUT_PICTURE ?= doc/layout.png
 layout-picture: detail_route
-	BUILD_DIR=$(BUILD) PICTURE_STAGE=detail_route PICTURE_WIDTH=360 PICTURE_WIRES=1 PICTURE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	BUILD_DIR=$(BUILD) PICTURE_STAGE=detail_route PICTURE_WIDTH=360 PICTURE_WIRES=1 PICTURE_FILE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 # the ECO's cells around the victim choice, committed for an ECO revision's record

@@ -95,6 +95,10 @@ From the sign-off command's figures and the own checks of that run, against the 
 The full-load and idle figures are estimates on the typical-only SRAM model at the typical corner, from the
 workload run at 0.9142 ns. The base's hold-buffer and clock-tree counts are those of its own check ``hold_buffers`` in the release 1.2 run.
 
+``fast_layout.png`` beside this record shows the fast revision's routed layout before fill, drawn by ``make
+layout-picture REVISION=fast BUILD=build/fast LAYOUT_PICTURE=runs/fast_layout.png`` as the README's picture of the
+base is drawn, with the SRAM columns in the east and the logic of the middle band and the west region between them.
+
 Attempts
 --------
 
