@@ -1,6 +1,39 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the fast grade, a layout of the base RTL closed at 914.2 ps (1093.75 MHz) for a chip with seven 100GbE ports on each pipe, as a drop-in for the base in the chip's floorplan, with limits of its own. The base, eco, lp and lp_eco revisions stay as released. ``make signoff THREADS=8 SIGNOFF_CORES=14`` from an empty build folder at commit c4fe476, in a fresh clone, built the five revisions in 132 minutes and gave SIGNOFF PASS (--release) for the base, the eco, the lp, the lp_eco and the fast revision, with every own check passing but the lp revision's full-load power, which stays open and listed in ``tb/pending`` (runs/ record 14). The four released revisions' final DEF, netlist, SPEF, chain list, LEF, timing views and written constraints are byte-equal to those of release 1.2's run at 73345ba, and their GDS equal by KLayout's layout comparison. The five revisions are signed off at c4fe476, which holds the release's commits, the 11 from 2f10868 to c4fe476. The later commits 9ecf887 and 5798777 add the fast revision's picture with a picture target that ``make signoff`` does not use, and a line of the tools' step table, and the commits after them change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The fast revision: synthesis at high effort at 914.2 ps, placement at a density of 0.50, the lp revision's delay cells for hold, clock gates kept small and out of SLVT, chains stitched again by leaf, and the threshold swap to RVT on the routed layout, each taken by revision
+     - ``flow/settings.tcl``, ``flow/global_place.tcl``, ``flow/clock_tree.tcl``, ``flow/sram_hold.tcl``, ``flow/route_eco.tcl``, ``tools/synth.tcl``, the Makefile (``REVISION=fast``)
+   * - The core period as a variable of the functional constraints, 1066.7 ps unless CORE_PERIOD sets it, and in each stage's digest
+     - ``constraints/horcajo_em_func.sdc``, the Makefile
+   * - The fast grade's design file, with the bench's clock at 0.9142 ns in every run, and its sign-off configuration with the fast limits. The settings that every revision shares moved into an include without limits, and the other revisions' configuration includes it.
+     - ``design_fast.json``, ``signoff/horcajo_em_fast.toml``, ``signoff/horcajo_em_fast.limits.toml``, ``signoff/horcajo_em_common.toml``, ``signoff/horcajo_em.toml``
+   * - The own checks at the revision's clock: idle_power runs the workload with the design file's arguments, with the fast grade's 10.75 mW bar on full load. The fast grade runs grid_frozen and view_dropin against the base.
+     - ``scripts/idle_power.py``, the Makefile
+   * - The plan of the fast grade and its review (F1 to F10)
+     - the specification (Fast grade), the design review (Review of the fast grade)
+   * - The paths that the core period binds and the clock arrival at the main registers, on a final database
+     - ``make grade-paths``
+   * - Figures of the fast grade: setup +30.9 ps, relocation loop +33.9 ps, hold +6.0 ps, 1,094.1 Mpps, SLVT 3.6%, drop 2.22%, 10.59 mW and 1.24 mW (11.7%), 4,698 um2, 1,064 hold buffers
+     - runs/ record 14
+
+What the release does not settle:
+
+- The fast grade has no ECO revision. Its relocation loop has +33.9 ps at sign-off, where the base's ECO cost the loop 0.1 ps.
+- The threshold swap that paid for the fast grade's power brings every path it touches down to 30 ps by the flow's extraction, the loop and the counters among them. The counters' increments are still a ripple of 21 AND and OR gates, mostly SLVT.
+- The fast grade's hold is thinnest on ports whose registers' leaves are about 19 ps later than the mean clock arrival that the port budgets count from (+6.0 ps on ring_in_valid and learn_key).
+- At 0.9142 ns the bench reaches 99.5% of the branches: no read waits for its grant. The bench is locked.
+- The items that release 1.2 leaves open are unchanged, among them the lp revision's full-load power, listed in ``tb/pending``.
+
 Release 1.2
 -----------
 

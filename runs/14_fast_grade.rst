@@ -7,6 +7,20 @@ chip's floorplan. The specification's section "Fast grade" gives its plan, and t
 cases (F1 to F10). Its limits are the fast grade's, with clk at 0.9142 ns, the SRAMs at 7 mW for the drop and a
 lookup rate of at least 1,041.7 Mpps, and its sign-off configuration is ``signoff/horcajo_em_fast.toml``.
 
+``make signoff THREADS=8 SIGNOFF_CORES=14`` ran from an empty build folder at commit c4fe476 in a fresh clone and
+took 132 minutes, alone on the machine:
+
+::
+
+    revision base: SIGNOFF PASS horcajo_em, own checks pass
+    revision eco: SIGNOFF PASS horcajo_em-eco, own checks pass
+    revision lp: SIGNOFF PASS horcajo_em-lp, own checks pass, with open items listed in tb/pending
+    revision lp_eco: SIGNOFF PASS horcajo_em-lp-eco, own checks pass
+    revision fast: SIGNOFF PASS horcajo_em_fast, own checks pass
+
+The fast revision's release run compared its figures with those recorded by the run below (record check, 21 of 21
+items passed), and its final DEF, netlist, chain list, SPEF and views equal those of that run's build.
+
 The layout that is delivered was the third attempt at the power bar. Its sign-off run with ``--record`` at commit
 770ab24 (``make signoff-revision REVISION=fast BUILD=build/fast SIGNOFF_ARGS=--record``) gave:
 
@@ -287,7 +301,8 @@ it is set. With the scripts of commit b1d5475, ``make views`` rebuilt the base, 
 working build folder, and their final DEF, netlist, chain list, SPEF, LEF, the three Liberty views, the written
 constraints and the hand-off netlist were byte-equal to those of the release 1.2 run at 73345ba. Their GDS were
 equal by KLayout's layout comparison. The later commit 770ab24 added the threshold swap and the density by
-revision, and the release run below compared the four again.
+revision. The release run at c4fe476 rebuilt the four from an empty folder, and the same files were again byte-equal
+to release 1.2's, with the GDS equal by KLayout's layout comparison.
 
 Not checked
 -----------
