@@ -6,20 +6,25 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 
 # slow corner, LVT first for the time unit, the SRAM last
+# The wide revision has one 256 x 256 SRAM for each bank.
+set sram fakeram_256x128
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "wide"} {
+    set sram fakeram7_256x256
+}
 set libraries {}
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
         lappend libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
     }
 }
-lappend libraries $platform/lib/NLDM/fakeram_256x128.lib
+lappend libraries $platform/lib/NLDM/$sram.lib
 read_liberty {*}$libraries
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$sram.lef
 
 # cells kept out
 # DFFHQx4 and DFFLQx4 have no scan twin, and the scan swap after the floorplan needs a QN flop for every register.
