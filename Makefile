@@ -20,10 +20,13 @@ CORE_PERIOD = $(or $(CORE_PERIOD_$(REVISION)),1066.7)
 export CORE_PERIOD
 ECO_REVISIONS := eco lp_eco
 ECO_SOURCE ?= build/eco/source
-DESIGN_JSON = $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(ECO_SOURCE)/design.json,$(if $(filter fast,$(REVISION)),design_fast.json,design.json))
+# the wide-SRAM derivative: the base RTL with its memory changed by the patches of wide/, in a copy of its own
+WIDE_SOURCE ?= build/wide/source
+WIDE_PATCHES = $(sort $(wildcard wide/*.patch))
+DESIGN_JSON = $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(ECO_SOURCE)/design.json,$(if $(filter fast,$(REVISION)),design_fast.json,$(if $(filter wide,$(REVISION)),$(WIDE_SOURCE)/design.json,design.json)))
 RTL_FILES ?= $(shell if [ -f $(DESIGN_JSON) ]; then \
     python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON); \
-    elif [ -n "$(filter $(ECO_REVISIONS),$(REVISION))" ]; then echo $(DESIGN_JSON)-is-missing; \
+    elif [ -n "$(filter $(ECO_REVISIONS) wide,$(REVISION))" ]; then echo $(DESIGN_JSON)-is-missing; \
     else ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$$'; fi)
 
 LOGS := $(BUILD)/logs
@@ -47,7 +50,7 @@ endef
         clock_tree tree_repair global_route detail_route route_eco finish gds views route final_report \
         final_picture layout-picture signoff bench model ci check-stage check-floorplan check-pin-order check-floorplan-fault ci-flow equivalence versions clean
 
-synth:
+synth: $(if $(filter wide,$(REVISION)),wide-source)
 	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(BUILD)/synth/$(DESIGN).v,$(SYNTHESIS))
 
 floorplan: synth
@@ -281,6 +284,10 @@ eco-source:
 	    design["bench"]["files"], design["bench"]["inc"] = copied(design["bench"]["files"]), copied(design["bench"]["inc"]); \
 	    json.dump(design, open(path, "w"), indent=2)' $(ECO_SOURCE) || { rm -rf $(ECO_SOURCE); exit 1; }; \
 	echo $$digest > $(ECO_SOURCE)/.digest; echo "eco-source: $(ECO_SOURCE) written"
+
+.PHONY: wide-source
+wide-source:
+	@$(MAKE) --no-print-directory eco-source ECO_PATCHES="$(WIDE_PATCHES)" ECO_SOURCE=$(WIDE_SOURCE)
 
 # Bench runs that must fail, outside CI. Each makes its own copy of the sources under NEGATIVE with eco-source, a
 # configuration with the specification's limits that names the copy's design.json, and a sign-off run of design and

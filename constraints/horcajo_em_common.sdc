@@ -6,9 +6,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has a typical view only, so its own delays take 10% either way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+# The SRAMs have a typical view only, so their own delays take 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -25,6 +25,6 @@ set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 
 # relocation loop
 # A path group only, so the loop from each bank's row register to the SRAM address pins is reported on its own.
-set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128" *]
+set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
 group_path -name relocation -from [get_cells -hierarchical *u_bank?row_q*] \
     -to [get_pins -of_objects $srams -filter "direction == input && name =~ addr_in*"]

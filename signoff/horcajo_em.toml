@@ -7,6 +7,10 @@ variant = "base"
 build = "build/horcajo_em"
 base = "build/horcajo_em"
 
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/horcajo_em_func.sdc"]

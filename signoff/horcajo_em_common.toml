@@ -64,10 +64,6 @@ sources.VSS = [
     ["M9", 168.16, 212.22], ["M9", 168.16, 250.22], ["M9", 168.16, 254.22], ["M9", 168.16, 258.22],
 ]
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/sim/fakeram_256x128.sv"]
-
 # resets
 [[crossing]]
 scheme = "reset"

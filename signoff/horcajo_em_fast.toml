@@ -6,6 +6,10 @@ design = "design_fast.json"
 build = "build/fast"
 base = "build/horcajo_em"
 
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
 # The same constraints as the base, with the core period of the fast grade.
 [[mode]]
 name = "func"
