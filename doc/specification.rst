@@ -738,3 +738,166 @@ Targets
 ~~~~~~~
 
 Every other target of the specification stays at the same corners and margins: setup at SS, TT and FF with 5% OCV and 30 ps in both modes, hold at SS and FF with 8 ps, port budgets and port skew, the relocation step in one cycle, key to result in at most 6 cycles, SLVT at most 28% of cells, M1 to M7 for signal, DRC and LVS, antennas, full scan with every chain shifted, clock gating and no control output unknown after reset. The lookup rate is at least 1,041.7 Mpps at the bench's fast clock. The own checks of the fast revision are those of the lp revision: slvt_share, outline, idle_power with the 10.75 mW bar, scan_shift, xcheck, hold_buffers, handshake_rules, grid_frozen and view_dropin against the base's views. The fast grade is released without the victim-choice ECO. That ECO keeps the slot select a register and cost the base's loop 0.1 ps (runs/ record 08), and an ECO revision of the fast grade would be a job of its own.
+
+Wide-SRAM derivative
+--------------------
+
+The wide revision is the base RTL of the netlist freeze with one 256 x 256 SRAM for each bank in place of the pair of 256 x 128 SRAMs, for the chip's next memory plan. It has six SRAMs instead of twelve, runs at 937.5 MHz with the base's constraints, keeps the base's victim choice, and replaces the base in the chip's floorplan with the same outline, pins, pin order and M8 and M9 straps. Its SRAMs, rows, lower straps and cells are placed anew. It is the first layout with spare cells, from which the victim-choice change can later be made in metal only. The base, eco, lp, lp_eco and fast revisions are built as before.
+
+Memory and bank
+~~~~~~~~~~~~~~~
+
+The kit's fakeram7_256x256 is 33.25 x 84.0 um with the same timing tables as fakeram_256x128 (218 ps from clock to read data, 50 ps input hold) and 256 read and 256 write pins. ``rtl/sram_256x256.sv`` wraps it as ``sram_256x128.sv`` wraps the smaller macro, and ``rtl/sim/fakeram7_256x256.sv`` is its simulation model. The wide RTL is a copy of the base's with the patches of ``wide/`` applied, made by ``make wide-source`` in the build folder, as the eco revision's sources are. The patch changes only ``bank.sv`` and the file list. The bank keeps its ports, its instance names outside the memory, its address select, compares and row register. Its one SRAM is ``u_sram``, so the released revisions' netlists, which name ``u_lo`` and ``u_hi``, are untouched.
+
+The lookup reads the whole bucket in one SRAM as before. An engine write writes the whole row: the held row in the row register with the new slot merged in at write_slot, where the base writes the half that holds the slot. The SRAM is enabled by a sweep, a lookup, an engine read or an engine write. The write data are masked by the engine's write, as the base's halves are, so a sweep, in which the engine does not write, writes zeros. The row register has no reset, and its value after a core reset must never reach the SRAM.
+
+The held row is current at every engine write, because the engine is the only writer, every write to a bank follows a read of the same row of that bank into its row register, and no other write to that bank falls between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request or event
+     - Row read
+     - Write
+     - Why nothing writes the row in between
+   * - Learn that hits (new pointer), learn into a free slot, delete that hits
+     - The probe reads the request's bucket in every bank
+     - WRITE, in the way and slot that the probe chose
+     - A probe starts only from IDLE, after the last chain has ended, and WRITE follows it with no other phase
+   * - Learn into a full bucket set, first step
+     - The probe
+     - STEP, into the victim slot of way 0
+     - As above
+   * - Each further step
+     - The step before reads the next way at the new bucket (engine_read with step_move), and the row register loads one edge later
+     - STEP, into the victim slot or the free slot of that way
+     - A step writes only its own way and reads the next one, which is never the same way. A chain that comes back to a way after six steps reads that way again, after its earlier write has landed
+   * - Delete that misses
+     - The probe
+     - none
+     - 
+   * - Software read
+     - READ_ACCESS, from IDLE only
+     - none
+     - A read starts only with no request, step or write pending, so it reloads a row register that no write still needs
+   * - Flush, and the clear after a core reset
+     - none
+     - Every row, with zeros
+     - The sweep starts only from IDLE. The engine's write is low during the sweep, so the mask gives zeros whatever the row register holds
+   * - Core reset during a write
+     - none
+     - The write at the edge at which the reset is first seen still lands
+     - The sweep that follows the reset clears every row
+
+Floorplan
+~~~~~~~~~
+
+The outline, the pins and the pin order are the base's. Utilization at the floorplan is (cells + SRAMs) / core, 6 x 2,793 = 16,758 um2 of SRAM beside 16,854 in the base, so it stays at about 47%. The SRAMs stand in three columns, each with a south SRAM at R0 on the core's south edge and a north SRAM at MX on its north edge, as the base's columns do. Both address ports then face the middle band, which stays 258.12 - 2 x 84.0 = 90 um tall, and the key, learn and result pins on the west and east edges still meet the band alone. Three columns of 33.25 um leave 171.07 - 99.75 = 71.3 um of the core's width for channels, and each column takes one on its west side, where its pins are.
+
+The columns hold the ways (south, north) as (0, 5), (1, 4) and (2, 3) from west to east, the base's order taken two at a time, so a step from way w to way w + 1 stays in its column or moves to the next. The middle band holds the same logic as in the base: the row registers at the foot of each column, the address distribution, the engine, the in-flight compare and the merge, with the key and learn registers, the hash and the queue in the west and the result register in the east. SRAMs keep the base's 1.08 um halo.
+
+Each SRAM has its 512 data pins on its west edge at 0.144 um, every third M4 track: read data over the 37 um next to the core edge, write data over the next 37 um, and address, enables and clock over the 5 um next to the band. Two of every three M4 tracks stay free for wires across the channel. The channel width follows from the wires that run north and south in it. Across the line between the read and the write pins of one SRAM run up to 256 wires from the row register to the write merge, up to 256 from the row register to the engine, 52 of the lookup's quotient and 16 of compare results, about 580 in all. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks per um. With M3 counted at half for the cells' pin access and reserve, and M5 at 90% less its supply straps, about 43 are left per um, so the wires take 13.5 um. The row registers, write merge and compares of two SRAMs (about 340 um2) take about 4.5 um at the placement density of 0.45. That gives at least 18 um, and the three channels of 23.7 um leave about 30% of margin. The base's 9 um channel gave the same count for 128 read and 128 write pins. The columns' x positions are 26.03, 83.00 and 139.97 um, each on the site grid, and the east column ends 0.01 um inside the core's east edge.
+
+Relocation loop and compare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop runs from any bank's row register through the victim slot select, the transform rows and the empty-slot grant to the next bank's address pins. Its logic is the base's, with the delays of the first budget (section "Relocation loop budget"): 87 ps clock to output, 50 ps slot select, 175 ps of transform rows, 80 ps of address mux and grant, about 400 ps before wires. The wires run from the row registers at the column feet to the engine in the band's centre and out to the address pins of every SRAM. The farthest pair, the foot of column (0, 5) and the address pins of column (2, 3), is about 115 um from the engine on one side and 105 um on the other, the same span within about 10 um as the base's outermost columns, since the three columns cover the core's width as the base's six did. Each address now drives the 8 address pins of one SRAM instead of two. The base's routed loop kept +130.9 ps at sign-off, and the wide revision's is planned at +100 ps or more.
+
+A lookup's compare runs from the SRAM's read data, 218 ps after the clock with a 10% derate, through a 52-bit equality and the pointer select to the compare registers, all in the channel beside the read pins. About 240 + 150 + 60 ps of setup and uncertainty is 450 ps of the 1066.7 ps period.
+
+Hold at the SRAMs
+~~~~~~~~~~~~~~~~~
+
+The SRAM clock is taken one buffer above the nearest ungated leaf as in the base, and the hold pads go on the lookup, sweep and engine address paths ahead of the address mux and on the write data at the SRAM, never between the mux and the pin. The write data come from the row register through the merge, a short path whose 256 bits for each SRAM are padded as the base pads its 2 x 128.
+
+IR drop
+~~~~~~~
+
+Each SRAM is taken as 12 mW, 72 mW for six, the same total as the base's twelve at 6 mW. An SRAM's current enters through its M4 rails from the M5 straps that cross it, six strap pairs over 33.25 um against three over 16.72, so each strap and via stack carries what it carries in the base. M8, M9 and the bumps are the base's. The base's drop of 1.90% is therefore expected within a few tenths of a percent, with the current now drawn from three columns instead of six, under the 3% limit.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are sized by mapping the victim-choice patch of the eco and lp_eco revisions onto the spare functions: ``make spare-map`` turns each ECO's cell list into a module, synthesis maps it onto the spare set alone, and equivalence shows the mapped module equal to the patch. The spare count of each function is half again the larger of the two mappings, rounded up. The patch taps up to 31 existing nets in the netlists (about 17 signals of the RTL: value_way, value_way_next, flight_valid, step_move, victim_slot and core_reset), and each tap gets a buffer so that its net sees one small input, since a metal-only change can neither resize nor swap a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - eco
+     - lp_eco
+     - Spares
+     - Purpose
+   * - INVx1
+     - 39
+     - 32
+     - 59
+     - Patch logic
+   * - AND2x2
+     - 22
+     - 25
+     - 38
+     - Patch logic
+   * - OR2x2
+     - 5
+     - 6
+     - 9
+     - Patch logic
+   * - NOR2x1
+     - 9
+     - 14
+     - 21
+     - Patch logic
+   * - NAND2x1
+     - 0
+     - 6
+     - 9
+     - Patch logic
+   * - AO21x1
+     - 5
+     - 16
+     - 24
+     - Patch logic
+   * - AO32x1
+     - 30
+     - 23
+     - 45
+     - Patch logic
+   * - AO221x1
+     - 16
+     - 5
+     - 24
+     - Patch logic
+   * - XOR2x2
+     - 7
+     - 10
+     - 15
+     - Patch logic, the pointer increments
+   * - SDFHx1 (scan flip-flop)
+     - 12
+     - 12
+     - 18
+     - Victim pointers
+   * - BUFx2
+     - 26 taps
+     - 31 taps
+     - 47
+     - One for each tapped net, to isolate it
+   * - HB1xp67, HB2xp67
+     - 
+     - 
+     - 4 and 4
+     - Hold on the new paths
+
+Logic spares are LVT, since a later change cannot swap their flavour. They stand in seven groups: one at the victim-choice registers (victim_slot, the phase register and flight_valid) and one at each way's slot select registers, which sit by that way's address mux at the foot of its column. The gates, buffers and delay cells are dealt round the groups, and each way's group holds three flip-flops. Every group lies within about 10 um of its registers, so a spare reaches its loads inside the loop's budget. Their inputs are tied to tie-low cells, at most eight spare cells to a tie cell, and their outputs are open. Spare gates, buffers, delay cells and tie cells are marked dont_touch when they are placed, so that no repair resizes, moves or removes them.
+
+The spare flip-flops are scan flip-flops clocked from clk before the tree is built, with no clock gate, so the tree hangs them on ungated leaves beside the engine. The victim pointers load at every eviction and at a core reset, in cycles where the engine's gated leaves can be off. A dont_touch flip-flop stops the tree builder, so they stay free through the tree and are marked dont_touch after it. They join the scan chains when the chains are stitched, and a later change rewires only their data pins and outputs. ``flow/report_spares.tcl`` shows for the routed layout that every spare is still there with its cell, dont_touch and tied inputs, and that every spare flip-flop is on an ungated leaf of clk and in a chain of the chain list. The own check ``spares`` runs it.
+
+The spares are added to the layout after global placement and before the chains are stitched, so synthesis, the netlist that sign-off's equivalence reads, and the RTL stay without them. The stitched and routed netlists hold them: 18 registers that no RTL register matches, whose outputs reach only the next scan input, and gates whose outputs are open.
+
+A later metal-only change must keep every placed cell, fill included, where it is, which the sign-off command's [frozen] keep "base_layers" checks against the wide revision's own final.def. Its paths through the tapped nets gain a buffer's input each, about 1 fF, and must keep the slack that they have. The plan is at least 50 ps of setup slack at sign-off on every path through the tapped registers, recorded with the layout.
+
+Targets
+~~~~~~~
+
+The wide revision's limits are the base's, with each SRAM taken as 12 mW for static IR drop and the base's outline as a goal. Every other target stays: setup at SS, TT and FF with 5% OCV and 30 ps in both modes, hold at SS and FF with 8 ps, port budgets and port skew, the relocation step in one cycle, key to result in at most 6 cycles, 47% starting utilization, SLVT at most 28% of cells, M1 to M7 for signal, DRC and LVS, antennas, full scan with every chain shifted, clock gating, idle standard-cell power at most 15% of full load and no control output unknown after reset. The lookup rate is at least 893 Mpps. The own checks are slvt_share, outline, idle_power, scan_shift through the chains with the spare flip-flops, xcheck, hold_buffers, handshake_rules, view_dropin against the base's views and spares. The grid check grid_frozen does not apply, because the SRAMs, rows and lower straps move. The chip view is held by the sign-off configuration's [frozen] table against the base's final.def (ports, pins, pin order, outline, M8, V8 and M9).
