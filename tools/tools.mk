@@ -30,6 +30,16 @@ POWER_ANALYSIS = laypnr -exit -no_init -threads $(THREADS)
 # hold buffers and clock tree buffers of a routed database: laypnr, on an OpenROAD-Tcl script
 HOLD_BUFFER_REPORT = laypnr -exit -no_init -threads $(THREADS)
 
+# spare cells of a routed database, the wide revision's own check: laypnr, on an OpenROAD-Tcl script
+SPARE_REPORT = laypnr -exit -no_init -threads $(THREADS)
+
+# spare cell mapping of an ECO patch: gatesyn, from the script beside this file, then eqcheck between the mapped
+# module and the patch, run from the folder above the work folder, which eqcheck needs as a real path
+SPARE_MAP = SPARE_DIR=$(SPARE_DIR) THREADS=$(THREADS) gatesyn tools/spare_map.tcl
+SPARE_EQUIVALENCE = cd $(dir $(SPARE_DIR)) && eqcheck $(notdir $(SPARE_DIR))/patch.v $(notdir $(SPARE_DIR))/spare_mapped.v \
+                    --top spare_patch $(addprefix --lib ,$(ECO_LIBERTY)) --paired --clock clk --threads $(THREADS) \
+                    --report $(notdir $(SPARE_DIR))/equivalence.json
+
 # timing views against the routed block: laypnr, on an OpenROAD-Tcl script, one session a corner and side
 VIEW_ARCS = BUILD_DIR=$(BUILD) laypnr -exit -no_init -threads $(THREADS)
 
