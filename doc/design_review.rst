@@ -382,3 +382,63 @@ The plan of the fast grade (the specification's section Fast grade) was reviewed
 
 The review found no fault in the loop table's sums, in the drop scaling or in the key input's and result output's slack on the base's layout.
 
+
+Review of the wide-SRAM derivative
+----------------------------------
+
+The plan of the wide revision (the specification's section Wide-SRAM derivative) was reviewed against the requirements alone, before the first layout that decided anything. Its figures came from the kit's LEF and Liberty of fakeram7_256x256, the technology LEF and its track grid, and the base's records. The review worked the whole-row write through a delete and a learn that hits after a relocation step, a flush and the clear after a core reset, and found the held row current and the sweep's zeros masked as the plan says. It recomputed the channel tracks, the loop span with the row registers at the column feet, the current per strap, the spare counts and the SRAM orientations, and found them as printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan places the row registers at the column feet for the loop but in the channels for the channel count. A row register of way 0 beside its read pins (x 14, y 2 to 39 um) is 166 to 203 um from the engine, and the loop then spans 267 to 304 um, not the 220 um on which the +100 ps rests.
+     - medium
+     - The plan now says where the placer puts them, in the channels between the write pins and the band, counts the channel's wires at the line between the write and the address pins, and adds 45 um to the loop's span for a register at the write pins' middle. The placed run decides whether a region at the column feet is needed.
+     - The placed loop slack (+100 ps or more planned) and the row registers' places in the first placed run. Sign-off relocation slack.
+   * - W2
+     - The columns' x positions printed to two decimals (26.03, 83.00, 139.97 um) are not a whole number of sites from the core's west edge.
+     - low
+     - The plan gives the floorplan's positions, 26.028, 82.998 and 139.968 um, each a whole number of sites from 2.160 um.
+     - The floorplan log. Sign-off macros and placement.
+   * - W3
+     - The drop estimate is judged against the whole 3%, which is shared between the block and the chip's grid above the bumps.
+     - medium
+     - The locked limit is 3% for the block, as for the base. The integration notes give the block's measured drop, so that the chip keeps its own within what remains.
+     - Sign-off ir at 12 mW per SRAM. The integration notes.
+   * - W4
+     - A view, setting or step of the wide revision on a path that every revision takes, such as the 256 x 256 SRAM's LEF in a shared list, changes the released revisions' databases although no instance uses it.
+     - medium
+     - Every setting of the wide revision is taken by revision (REVISION=wide), with the released path as the default, and its spare stage runs only in its own build.
+     - The five released revisions rebuilt by make after the change and compared with release 1.3's build (run record of the wide revision).
+   * - W5
+     - Sign-off's equivalence reads the synthesized netlist, before the spares, the chains and the repairs, so a stitching fault on a functional pin would pass.
+     - medium
+     - The stitched netlist with its spares is proved equal to the RTL with scan_en held at 0 (make equivalence), as for the base, with the spare registers left unmatched. The routed netlist is checked by sign-off's gate-level bench runs, as in every revision.
+     - make equivalence on the wide revision. Sign-off gatesim.
+   * - W6
+     - No budget is given for the change's own logic, built later from fixed LVT spares up to 10 um from their loads.
+     - medium
+     - The plan now gives it: the change is register to register, from the pointers to the slot selects and victim_slot, and adds no gate to the loop, as in the eco revision. About seven levels take about 350 ps of the period. A trial of the change on the wide layout is a job of its own.
+     - None in this release. The slack of the paths through the tapped registers in the run record.
+   * - W7
+     - The spare flip-flops are dont_touch after the tree while every later repair runs. A hold repair that must buffer a scan input of a dont_touch flip-flop stops or leaves the violation.
+     - low
+     - Hold repair pads a chain hop ahead of its load, and the run shows whether a spare's scan input needed it. A stop of the repair fails its stage.
+     - Sign-off hold in shift mode, the own checks scan_shift and spares.
+   * - W8
+     - A core reset asserted during a write does not leave that write whole, because the reset is asynchronous to the write's edge, as the plan said it would.
+     - low
+     - The plan now states the outcome as every row reading zero after the clear, and leaves that write's own effect open.
+     - The bench's core reset test, on the wide RTL and netlists.
+   * - W9
+     - The SRAM's 218 ps read delay and 50 ps hold come from one typical table, used at every corner, and the plan's figures on them were not marked as estimates.
+     - low
+     - The plan now marks them as estimates.
+     - None; a document change.

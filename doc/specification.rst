@@ -786,24 +786,24 @@ The held row is current at every engine write, because the engine is the only wr
      - The sweep starts only from IDLE. The engine's write is low during the sweep, so the mask gives zeros whatever the row register holds
    * - Core reset during a write
      - none
-     - The write at the edge at which the reset is first seen still lands
-     - The sweep that follows the reset clears every row
+     - The write may land whole, in part or not at all, since the reset is asserted asynchronously
+     - The sweep that follows the reset writes zeros to every row, so every row reads zero after the clear
 
 Floorplan
 ~~~~~~~~~
 
 The outline, the pins and the pin order are the base's. Utilization at the floorplan is (cells + SRAMs) / core, 6 x 2,793 = 16,758 um2 of SRAM beside 16,854 in the base, so it stays at about 47%. The SRAMs stand in three columns, each with a south SRAM at R0 on the core's south edge and a north SRAM at MX on its north edge, as the base's columns do. Both address ports then face the middle band, which stays 258.12 - 2 x 84.0 = 90 um tall, and the key, learn and result pins on the west and east edges still meet the band alone. Three columns of 33.25 um leave 171.07 - 99.75 = 71.3 um of the core's width for channels, and each column takes one on its west side, where its pins are.
 
-The columns hold the ways (south, north) as (0, 5), (1, 4) and (2, 3) from west to east, the base's order taken two at a time, so a step from way w to way w + 1 stays in its column or moves to the next. The middle band holds the same logic as in the base: the row registers at the foot of each column, the address distribution, the engine, the in-flight compare and the merge, with the key and learn registers, the hash and the queue in the west and the result register in the east. SRAMs keep the base's 1.08 um halo.
+The columns hold the ways (south, north) as (0, 5), (1, 4) and (2, 3) from west to east, the base's order taken two at a time, so a step from way w to way w + 1 stays in its column or moves to the next. The middle band holds the same logic as in the base: the address distribution, the engine, the in-flight compare and the merge, with the key and learn registers, the hash and the queue in the west and the result register in the east. The placer puts each bank's row register and write merge in its channel between the write pins and the band, and its compares by the read pins. SRAMs keep the base's 1.08 um halo.
 
-Each SRAM has its 512 data pins on its west edge at 0.144 um, every third M4 track: read data over the 37 um next to the core edge, write data over the next 37 um, and address, enables and clock over the 5 um next to the band. Two of every three M4 tracks stay free for wires across the channel. The channel width follows from the wires that run north and south in it. Across the line between the read and the write pins of one SRAM run up to 256 wires from the row register to the write merge, up to 256 from the row register to the engine, 52 of the lookup's quotient and 16 of compare results, about 580 in all. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks per um. With M3 counted at half for the cells' pin access and reserve, and M5 at 90% less its supply straps, about 43 are left per um, so the wires take 13.5 um. The row registers, write merge and compares of two SRAMs (about 340 um2) take about 4.5 um at the placement density of 0.45. That gives at least 18 um, and the three channels of 23.7 um leave about 30% of margin. The base's 9 um channel gave the same count for 128 read and 128 write pins. The columns' x positions are 26.03, 83.00 and 139.97 um, each on the site grid, and the east column ends 0.01 um inside the core's east edge.
+Each SRAM has its 512 data pins on its west edge at 0.144 um, every third M4 track: read data over the 37 um next to the core edge, write data over the next 37 um, and address, enables and clock over the 5 um next to the band. Two of every three M4 tracks stay free for wires across the channel. The channel width follows from the wires that run north and south in it. Across the line between the write pins and the address pins of one SRAM run the 256 read bits on their way to the row register, the 256 write bits from the merge or the row register beside the band, 52 of the lookup's quotient and 16 of compare results, about 580 in all. M3, M5 and M7 give 27.8, 20.8 and 15.6 tracks per um. With M3 counted at half for the cells' pin access and reserve, and M5 at 90% less its supply straps, about 43 are left per um, so the wires take 13.5 um. The row registers, write merge and compares of two SRAMs (about 340 um2) take about 4.5 um at the placement density of 0.45. That gives at least 18 um. The three channels are 23.7 to 23.9 um, or 21.6 um for cells inside the halos, which leaves about 20% of margin. The base's 9 um channel gave the same count for 128 read and 128 write pins. The columns' x positions are 26.028, 82.998 and 139.968 um, a whole number of sites from the core's west edge at 2.160 um, and the east column ends 0.014 um inside the core's east edge.
 
 Relocation loop and compare
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The loop runs from any bank's row register through the victim slot select, the transform rows and the empty-slot grant to the next bank's address pins. Its logic is the base's, with the delays of the first budget (section "Relocation loop budget"): 87 ps clock to output, 50 ps slot select, 175 ps of transform rows, 80 ps of address mux and grant, about 400 ps before wires. The wires run from the row registers at the column feet to the engine in the band's centre and out to the address pins of every SRAM. The farthest pair, the foot of column (0, 5) and the address pins of column (2, 3), is about 115 um from the engine on one side and 105 um on the other, the same span within about 10 um as the base's outermost columns, since the three columns cover the core's width as the base's six did. Each address now drives the 8 address pins of one SRAM instead of two. The base's routed loop kept +130.9 ps at sign-off, and the wide revision's is planned at +100 ps or more.
+The loop runs from any bank's row register through the victim slot select, the transform rows and the empty-slot grant to the next bank's address pins. Its logic is the base's, with the delays of the first budget (section "Relocation loop budget"): 87 ps clock to output, 50 ps slot select, 175 ps of transform rows, 80 ps of address mux and grant, about 400 ps before wires. The wires run from the row registers in the channels to the engine in the band's centre and out to the address pins of every SRAM. A row register at the foot of column (0, 5) is about 115 um from the engine and the address pins of column (2, 3) another 101 um, about 220 um in all. A row register as far down the channel as the write pins' middle, 60 um from the band, adds about 45 um to that. Each address now drives the 8 address pins of one SRAM instead of two. The base's routed loop kept +130.9 ps at sign-off, and the wide revision's is planned at +100 ps or more after placement, where the run decides whether the row registers need a region at the column feet, and at least 0 at sign-off, the target.
 
-A lookup's compare runs from the SRAM's read data, 218 ps after the clock with a 10% derate, through a 52-bit equality and the pointer select to the compare registers, all in the channel beside the read pins. About 240 + 150 + 60 ps of setup and uncertainty is 450 ps of the 1066.7 ps period.
+A lookup's compare runs from the SRAM's read data, 218 ps after the clock with a 10% derate, through a 52-bit equality and the pointer select to the compare registers, all in the channel beside the read pins. About 240 + 150 + 60 ps of setup and uncertainty is 450 ps of the 1066.7 ps period. The SRAM's delays and its 50 ps input hold come from the kit's one typical table, used at every corner under the constraints' 10% derate, so every figure that rests on them is an estimate.
 
 Hold at the SRAMs
 ~~~~~~~~~~~~~~~~~
@@ -813,7 +813,7 @@ The SRAM clock is taken one buffer above the nearest ungated leaf as in the base
 IR drop
 ~~~~~~~
 
-Each SRAM is taken as 12 mW, 72 mW for six, the same total as the base's twelve at 6 mW. An SRAM's current enters through its M4 rails from the M5 straps that cross it, six strap pairs over 33.25 um against three over 16.72, so each strap and via stack carries what it carries in the base. M8, M9 and the bumps are the base's. The base's drop of 1.90% is therefore expected within a few tenths of a percent, with the current now drawn from three columns instead of six, under the 3% limit.
+Each SRAM is taken as 12 mW, 72 mW for six, the same total as the base's twelve at 6 mW. An SRAM's current enters through its M4 rails from the M5 straps that cross it, six strap pairs over 33.25 um against three over 16.72, so each strap and via stack carries what it carries in the base. M8, M9 and the bumps are the base's. The base's drop of 1.90% is therefore expected within a few tenths of a percent, with the current now drawn from three columns instead of six. The 3% limit is shared between the block and the chip's grid above the bumps, whose drops add. The block's share is what sign-off measures at the bumps, and the integration notes give it, so that the chip keeps its own drop to the rest.
 
 Spare cells
 ~~~~~~~~~~~
@@ -893,9 +893,9 @@ Logic spares are LVT, since a later change cannot swap their flavour. They stand
 
 The spare flip-flops are scan flip-flops clocked from clk before the tree is built, with no clock gate, so the tree hangs them on ungated leaves beside the engine. The victim pointers load at every eviction and at a core reset, in cycles where the engine's gated leaves can be off. A dont_touch flip-flop stops the tree builder, so they stay free through the tree and are marked dont_touch after it. They join the scan chains when the chains are stitched, and a later change rewires only their data pins and outputs. ``flow/report_spares.tcl`` shows for the routed layout that every spare is still there with its cell, dont_touch and tied inputs, and that every spare flip-flop is on an ungated leaf of clk and in a chain of the chain list. The own check ``spares`` runs it.
 
-The spares are added to the layout after global placement and before the chains are stitched, so synthesis, the netlist that sign-off's equivalence reads, and the RTL stay without them. The stitched and routed netlists hold them: 18 registers that no RTL register matches, whose outputs reach only the next scan input, and gates whose outputs are open.
+The spares are added to the layout after global placement and before the chains are stitched, so synthesis, the netlist that sign-off's equivalence reads, and the RTL stay without them. The stitched and routed netlists hold them: 18 registers that no RTL register matches, whose outputs reach only the next scan input, and gates whose outputs are open. The stitched netlist is proved equal to the RTL with scan_en held at 0 (``make equivalence``), as for the base, with the spare registers left unmatched.
 
-A later metal-only change must keep every placed cell, fill included, where it is, which the sign-off command's [frozen] keep "base_layers" checks against the wide revision's own final.def. Its paths through the tapped nets gain a buffer's input each, about 1 fF, and must keep the slack that they have. The plan is at least 50 ps of setup slack at sign-off on every path through the tapped registers, recorded with the layout.
+A later metal-only change must keep every placed cell, fill included, where it is, which the sign-off command's [frozen] keep "base_layers" checks against the wide revision's own final.def. Its paths through the tapped nets gain a buffer's input each, about 1 fF, and must keep the slack that they have. The plan is at least 50 ps of setup slack at sign-off on every path through the tapped registers, recorded with the layout. The change's own logic runs from the pointers through the skip compare and the choice to the slot selects and victim_slot, register to register, so the relocation loop gains no gate, as in the eco revision, whose loop lost 0.1 ps (runs/ record 08). Built from LVT spares up to 10 um from their loads, that logic of about seven levels takes about 350 ps of the period. A trial of the change on the wide layout, which would show whether each group holds enough cells of each kind, is a job of its own.
 
 Targets
 ~~~~~~~
