@@ -3,6 +3,10 @@
 set top $::env(DESIGN_TOP)
 set work [exec realpath $::env(EQUIV_DIR)]
 set platform $::env(FLOW_HOME)/platforms/asap7
+set sram_lib $platform/lib/NLDM/fakeram_256x128.lib
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "wide"} {
+    set sram_lib $platform/lib/NLDM/fakeram7_256x256.lib
+}
 file delete -force $work/inputs
 file mkdir $work/inputs
 
@@ -16,7 +20,7 @@ foreach vt {LVT RVT SLVT} {
 # reference without the scan outputs, which the RTL ties low
 set lib_words {}
 foreach lib $libraries { lappend lib_words --lib $lib }
-exec gatesyn ref --top $top {*}$lib_words --lib $platform/lib/NLDM/fakeram_256x128.lib \
+exec gatesyn ref --top $top {*}$lib_words --lib $sram_lib \
     --remove-port scan_out --findings $work/inputs/findings.txt -o $work/inputs/ref.v {*}$::env(RTL_FILES) \
     >@ stdout 2>@ stderr
 
@@ -32,7 +36,7 @@ close $channel
 
 file copy $::env(SYNTH_DIR)/stages $work/inputs/stages
 
-set quoted [join [lmap lib [concat $libraries $platform/lib/NLDM/fakeram_256x128.lib] { string cat ' $lib ' }] {, }]
+set quoted [join [lmap lib [concat $libraries $sram_lib] { string cat ' $lib ' }] {, }]
 set job [open $work/job.yaml w]
 puts $job "input_paths:
   - \['inputs/ref.v', 'inputs/ref.v.boxes'\]
