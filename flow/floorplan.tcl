@@ -26,14 +26,22 @@ foreach inst [$block getInsts] {
         continue
     }
     set sram_area [expr {$sram_area + $area}]
+    if {$wide} {
+        if {![regexp {gen_way\\?\[(\d+)\\?\]\.u_bank\.u_sram\.} [$inst getName] -> way]} {
+            error "SRAM [$inst getName] is not named by way, as gen_way\[w\].u_bank.u_sram"
+        }
+        dict set srams $way whole $inst
+        continue
+    }
     if {![regexp {gen_way\\?\[(\d+)\\?\]\.u_bank\.u_(?:sram_)?(lo|hi)\.} [$inst getName] -> way half]} {
         error "SRAM [$inst getName] is not named by way and half, as gen_way\[w\].u_bank.u_sram_lo"
     }
     dict set srams $way $half $inst
 }
 set ways [dict size $srams]
+set per_way [expr {$wide ? 1 : 2}]
 dict for {way halves} $srams {
-    if {[dict size $halves] != 2} { error "way $way has [dict size $halves] SRAMs, not two" }
+    if {[dict size $halves] != $per_way} { error "way $way has [dict size $halves] SRAMs, not $per_way" }
 }
 set sram [[lindex [dict values [dict get $srams 0]] 0] getMaster]
 set sram_width [um [$sram getWidth]]
@@ -67,15 +75,36 @@ set core_right [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
 set column_pitch [snap [expr {$sram_width + $channel_width}] $site_width]
-set west_edge [expr {$core_right - $sram_width - ($ways - 1) * $column_pitch - $channel_width}]
-if {$west_edge - $core_left < $channel_width} {
-    error "the SRAM columns leave [format %.1f [expr {$west_edge - $core_left}]] um of the core in the west"
+if {$wide} {
+    # Three columns take two ways each in that order, the first in the south row and the second in the north
+    # row, so a step from way w to w+1 stays in its column or moves to the next one.
+    set columns [expr {$ways / 2}]
+    set west_edge [expr {$core_right - $sram_width - ($columns - 1) * $column_pitch - $channel_width}]
+    if {$west_edge - $core_left < -$site_width} {
+        error "the SRAM columns leave [format %.2f [expr {$west_edge - $core_left}]] um of the core in the west"
+    }
+    set placements {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [snap [expr {$core_right - $sram_width - ($columns - 1 - $column) * $column_pitch}] $site_width]
+        set south_way [lindex $order [expr {2 * $column}]]
+        set north_way [lindex $order [expr {2 * $column + 1}]]
+        lappend placements $x [dict get $srams $south_way whole] [dict get $srams $north_way whole]
+        puts [format "floorplan: column %d at x %.3f um, way %d south and way %d north" $column $x $south_way $north_way]
+    }
+} else {
+    set west_edge [expr {$core_right - $sram_width - ($ways - 1) * $column_pitch - $channel_width}]
+    if {$west_edge - $core_left < $channel_width} {
+        error "the SRAM columns leave [format %.1f [expr {$west_edge - $core_left}]] um of the core in the west"
+    }
+    set placements {}
+    set column 0
+    foreach way $order {
+        set x [snap [expr {$core_right - $sram_width - ($ways - 1 - $column) * $column_pitch}] $site_width]
+        lappend placements $x [dict get $srams $way hi] [dict get $srams $way lo]
+        incr column
+    }
 }
-set column 0
-foreach way $order {
-    set x [snap [expr {$core_right - $sram_width - ($ways - 1 - $column) * $column_pitch}] $site_width]
-    set south [dict get $srams $way hi]
-    set north [dict get $srams $way lo]
+foreach {x south north} $placements {
     place_macro -macro_name [$south getName] -location [list $x $core_bottom] -orientation R0 -exact
     place_macro -macro_name [$north getName] -location [list $x [expr {$core_top - $sram_height}]] -orientation MX -exact
     foreach inst [list $south $north] {
@@ -83,7 +112,6 @@ foreach way $order {
         set halo [expr {round($sram_halo * $dbu)}]
         odb::dbBox_create $inst $halo $halo $halo $halo
     }
-    incr column
 }
 set band_bottom [expr {$core_bottom + $sram_height + $sram_halo}]
 set band_top [expr {$core_top - $sram_height - $sram_halo}]

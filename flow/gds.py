@@ -5,6 +5,7 @@ import klayout.db as db
 
 # build and platform come from the command line (klayout -rd)
 design = "horcajo_em"
+sram_master = "fakeram7_256x256" if os.environ.get("REVISION") == "wide" else "fakeram_256x128"
 
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -14,7 +15,7 @@ config = options.lefdef_config
 # Paths in the technology file count from the DEF's folder, so every LEF is named here in full.
 config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + \
     sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))) + \
-    [os.path.join(platform, "lef", "fakeram_256x128.lef")]
+    [os.path.join(platform, "lef", sram_master + ".lef")]
 config.read_lef_with_def = False
 
 # kit cells from the platform's GDS
@@ -33,9 +34,9 @@ config.macro_resolution_mode = 1
 config.macro_layout_files = []
 config.lef_files = config.lef_files[:1]
 abstract = db.Layout()
-abstract.read(os.path.join(platform, "lef", "fakeram_256x128.lef"), options)
-sram = layout.cell("fakeram_256x128")
-sram.copy_tree(abstract.cell("fakeram_256x128"))
+abstract.read(os.path.join(platform, "lef", sram_master + ".lef"), options)
+sram = layout.cell(sram_master)
+sram.copy_tree(abstract.cell(sram_master))
 
 # The abstract's M4 supply rails start 24 nm beside the signal pins, closer than the 40 nm that M4 asks. The rails
 # are drawn from 40 nm past the pins instead, still under every via of the grid, since the macro's own layout,

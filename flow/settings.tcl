@@ -3,13 +3,14 @@ set build $::env(BUILD_DIR)
 # The layout revision: base, eco (the ECO on the base's routed database, which takes the base's settings), lp,
 # the low-power layout of the base RTL, whose own settings are collected at the end of this file, lp_eco (the
 # same ECO on the lp revision's routed database, which takes the lp settings), or fast, the base RTL laid out for
-# the 1093.75 MHz grade.
+# the 1093.75 MHz grade, or wide, the derivative with one 256 x 256 SRAM for each bank and spare cells.
 set revision base
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
     set revision $::env(REVISION)
 }
 set lp [expr {$revision in {lp lp_eco}}]
 set fast [expr {$revision eq "fast"}]
+set wide [expr {$revision eq "wide"}]
 # The lp revision's measures that cost the relocation loop nothing, which the fast grade takes as well: hold padded
 # with the kit's delay cells, clock gates kept small and out of SLVT, and chains stitched again by leaf.
 set hold_delay_cells [expr {$lp || $fast}]
@@ -28,6 +29,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set sram_master fakeram_256x128
+if {$wide} {
+    set sram_master fakeram7_256x256
+}
 set sram_lef $platform/lef/$sram_master.lef
 set slow_libs {}
 foreach vt {LVT RVT SLVT} {
@@ -58,6 +62,10 @@ set row_height 0.270
 set site_width 0.054
 set core_margin 2.160
 set channel_width 9.0
+# The wide revision's three columns share the 71.3 um that their SRAMs leave of the core's width.
+if {$wide} {
+    set channel_width 23.76
+}
 set sram_halo 1.08
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -91,6 +99,31 @@ set mgmt_chain 7
 # room for the victim-choice ECO: a square of this side, in um, around the engine's victim-choice registers
 set eco_room_size 20.0
 set eco_leaf_sinks 4
+
+# spare cells of the wide revision
+# Logic spares are half again the victim-choice patch mapped onto these functions alone (make spare-map), one
+# buffer for each net that the patch taps and half again, and delay cells for hold. All are LVT, because a
+# metal-only change cannot swap a flavour. They stand in a group at the victim-choice registers and one at each
+# way's slot selects, and each way's group holds three of the scan flip-flops.
+set spare_cells {
+    INVx1_ASAP7_75t_L 59
+    AND2x2_ASAP7_75t_L 38
+    OR2x2_ASAP7_75t_L 9
+    NOR2x1_ASAP7_75t_L 21
+    NAND2x1_ASAP7_75t_L 9
+    AO21x1_ASAP7_75t_L 24
+    AO32x1_ASAP7_75t_L 45
+    AO221x1_ASAP7_75t_L 24
+    XOR2x2_ASAP7_75t_L 15
+    BUFx2_ASAP7_75t_L 47
+    HB1xp67_ASAP7_75t_L 4
+    HB2xp67_ASAP7_75t_L 4
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_flops_per_way 3
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_cells_per_tie 8
+set spare_pitch {2.16 1.35}
 
 # clock tree
 set clock_wire_layer M5
