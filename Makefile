@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan_swap global_place scan_stitch detail_place place report picture \
+.PHONY: synth floorplan pdn scan_swap global_place spares scan_stitch detail_place place report picture \
         clock_tree tree_repair global_route detail_route route_eco finish gds views route final_report \
         final_picture layout-picture signoff bench model ci check-stage check-floorplan check-pin-order check-floorplan-fault ci-flow equivalence versions clean
 
@@ -65,8 +65,13 @@ scan_swap: pdn
 global_place: scan_swap
 	$(call stage,global_place,$(STAMPS)/scan_swap $(SDC_FILES) flow/global_place.tcl,$(BUILD)/global_place.odb,$(LAYOUT) flow/global_place.tcl)
 
-scan_stitch: global_place
-	$(call stage,scan_stitch,$(STAMPS)/global_place flow/scan_trace.tcl flow/scan_stitch.tcl,$(BUILD)/scan_stitch.odb,$(LAYOUT) flow/scan_stitch.tcl)
+# the wide revision's spare cells, placed after global placement so that the chains take the spare flip-flops
+spares: global_place
+	$(call stage,spares,$(STAMPS)/global_place flow/spares.tcl,$(BUILD)/spares.odb,$(LAYOUT) flow/spares.tcl)
+
+STITCH_FROM = $(if $(filter wide,$(REVISION)),spares,global_place)
+scan_stitch: $(STITCH_FROM)
+	$(call stage,scan_stitch,$(STAMPS)/$(STITCH_FROM) flow/scan_trace.tcl flow/scan_stitch.tcl,$(BUILD)/scan_stitch.odb,$(LAYOUT) flow/scan_stitch.tcl)
 
 detail_place: scan_stitch
 	$(call stage,detail_place,$(STAMPS)/scan_stitch $(SDC_FILES) flow/detail_place.tcl,$(BUILD)/detail_place.odb,$(LAYOUT) flow/detail_place.tcl)
@@ -204,10 +209,13 @@ view-arcs-fault:
 # the whole sign-off of the five revisions: the base, the ECO on the base's routed database, the low-power layout
 # of the base RTL, which is judged against the base's pins, outline and straps, the same ECO on the low-power
 # layout's routed database, judged against that layout and, for the chip's views, against the base, and the fast
-# grade, a layout of the base RTL at 1093.75 MHz with limits of its own, judged against the base like lp
+# grade, a layout of the base RTL at 1093.75 MHz with limits of its own, judged against the base like lp, and the
+# wide revision, the base RTL with one 256 x 256 SRAM for each bank and spare cells, with limits of its own and
+# judged against the base's chip view
 LP_BUILD ?= build/lp
 LP_ECO_BUILD ?= build/lp_eco
 FAST_BUILD ?= build/fast
+WIDE_BUILD ?= build/wide
 .PHONY: signoff-revision eco
 signoff:
 	@status=0; \
@@ -218,15 +226,16 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revision REVISION=lp_eco BUILD=$(LP_ECO_BUILD) BASE_BUILD=$(LP_BUILD) \
 	    DROPIN_BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=fast BUILD=$(FAST_BUILD) BASE_BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=wide BUILD=$(WIDE_BUILD) BASE_BUILD=$(BUILD) || status=1; \
 	grep -h "^revision " $(BUILD)/logs/verdict.txt $(ECO_BUILD)/logs/verdict.txt $(LP_BUILD)/logs/verdict.txt \
-	    $(LP_ECO_BUILD)/logs/verdict.txt $(FAST_BUILD)/logs/verdict.txt; \
+	    $(LP_ECO_BUILD)/logs/verdict.txt $(FAST_BUILD)/logs/verdict.txt $(WIDE_BUILD)/logs/verdict.txt; \
 	exit $$status
 
 # one revision: layout to GDS and views, the sign-off command, then the project's own checks
 # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv. The fast grade has a top configuration of its own, with
-# its own limits; the other revisions are variants of the block's configuration.
+# its own limits, and so has the wide revision; the other revisions are variants of the block's configuration.
 SIGNOFF_ARGS ?= --release
-SIGNOFF_CONFIG = $(if $(filter fast,$(REVISION)),signoff/$(DESIGN)_fast.toml,signoff/$(DESIGN).toml -D variant=$(REVISION))
+SIGNOFF_CONFIG = $(if $(filter fast wide,$(REVISION)),signoff/$(DESIGN)_$(REVISION).toml,signoff/$(DESIGN).toml -D variant=$(REVISION))
 signoff-revision: views
 	@status=0; own=pass; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D base=$(BASE_BUILD) -j $(SIGNOFF_CORES) \
@@ -284,6 +293,26 @@ eco-source:
 	    design["bench"]["files"], design["bench"]["inc"] = copied(design["bench"]["files"]), copied(design["bench"]["inc"]); \
 	    json.dump(design, open(path, "w"), indent=2)' $(ECO_SOURCE) || { rm -rf $(ECO_SOURCE); exit 1; }; \
 	echo $$digest > $(ECO_SOURCE)/.digest; echo "eco-source: $(ECO_SOURCE) written"
+
+# The spare list of the wide revision: the victim-choice patch of each ECO revision mapped onto the spare functions
+# alone, and the mapped module proved equal to the patch, outside make signoff. It reads the patches that the eco
+# and lp_eco builds leave.
+SPARE_PATCHES ?= $(ECO_BUILD)/eco_patch.txt $(LP_ECO_BUILD)/eco_patch.txt
+.PHONY: spare-map spare-map-one
+spare-map:
+	@for patch in $(SPARE_PATCHES); do \
+	    [ -f $$patch ] || { echo "spare-map: no $$patch"; exit 1; }; \
+	    name=$$(basename $$(dirname $$patch)); mkdir -p build/spare_map/$$name; \
+	    echo "spare-map: $$patch"; \
+	    $(MAKE) --no-print-directory spare-map-one SPARE_PATCH=$$patch SPARE_DIR=$$(realpath build/spare_map/$$name) || exit 1; \
+	done
+
+spare-map-one:
+	@python3 scripts/spare_patch.py $(SPARE_PATCH) $(SPARE_DIR)/patch.v $(ECO_LIBERTY) > $(SPARE_DIR)/taps.txt
+	@$(SPARE_MAP) > $(SPARE_DIR)/map.log 2>&1 || { tail -20 $(SPARE_DIR)/map.log; exit 1; }
+	@$(SPARE_EQUIVALENCE) > $(SPARE_DIR)/equivalence.txt 2>&1 || { tail -20 $(SPARE_DIR)/equivalence.txt; exit 1; }
+	@grep -m1 "EQUIVALENT" $(SPARE_DIR)/equivalence.txt
+	@cat $(SPARE_DIR)/spare_counts.txt
 
 .PHONY: wide-source
 wide-source:
@@ -495,16 +524,17 @@ POWER_IDLE_MAX_MW_lp := 1.16
 POWER_FULL_MAX_MW_fast := 10.75
 # The workload of the power check runs at the revision's clock, from its design file. The ECO revisions run the
 # base's bench, whose workload their patch leaves as it is.
-POWER_DESIGN_JSON = $(if $(filter fast,$(REVISION)),design_fast.json,design.json)
+POWER_DESIGN_JSON = $(if $(filter fast,$(REVISION)),design_fast.json,$(if $(filter wide,$(REVISION)),$(DESIGN_JSON),design.json))
 IDLE_POWER = POWER_FULL_MAX_MW=$(POWER_FULL_MAX_MW_$(REVISION)) POWER_IDLE_MAX_MW=$(POWER_IDLE_MAX_MW_$(REVISION)) \
              DESIGN_FILE=$(POWER_DESIGN_JSON) $(call own_check,$(OWN_CHECKS),idle_power.py) $(BUILD)/final.v \
              $(BUILD)/views/$(DESIGN).spef
 HOLD_BUFFERS = HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_$(REVISION)) $(call own_check,$(OWN_CHECKS),hold_buffers.py) \
                $(BUILD)/final.odb
 HANDSHAKE_RULES = $(call own_check,$(OWN_CHECKS),handshake_rules.py) $(DESIGN_JSON)
+SPARES = SPARE_REPORT="$(SPARE_REPORT)" $(call own_check,$(OWN_CHECKS),spares.py) $(BUILD)/final.odb $(BUILD)/scan_chains.txt
 
-.PHONY: xcheck scan-shift slvt-share outline idle-power hold-buffers handshake-rules own-checks check-faults \
-    grid-frozen-fault frozen-except-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault pending-check-fault
+.PHONY: xcheck scan-shift slvt-share outline idle-power hold-buffers handshake-rules spare-cells own-checks check-faults \
+    grid-frozen-fault frozen-except-fault spares-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault pending-check-fault
 
 xcheck: finish
 	@$(XCHECK)
@@ -543,6 +573,9 @@ power-breakdown-fault:
 hold-buffers: finish
 	@$(HOLD_BUFFERS)
 
+spare-cells: finish
+	@$(SPARES)
+
 # RTL only, so it needs no layout and runs on every landing as well
 handshake-rules:
 	@$(HANDSHAKE_RULES)
@@ -567,7 +600,8 @@ own-checks: views
 	$(HANDSHAKE_RULES) || status=1; \
 	$(if $(filter eco lp lp_eco fast,$(REVISION)),$(GRID_FROZEN) || status=1;) \
 	$(if $(filter $(ECO_REVISIONS),$(REVISION)),$(FROZEN_EXCEPT) || status=1;) \
-	$(if $(filter lp lp_eco fast,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
+	$(if $(filter lp lp_eco fast wide,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
+	$(if $(filter wide,$(REVISION)),$(SPARES) || status=1;) \
 	exit $$status
 
 # Each check must fail on a copy of the layout with a fault planted in it, and must fail, not pass, on a missing input.
@@ -602,6 +636,15 @@ hold-buffers-fault:
 	    > $(FAULTS)/plant_hold_buffers.log 2>&1 || { tail -20 $(FAULTS)/plant_hold_buffers.log; exit 1; }
 	$(call planted,hold_buffers,HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_lp) $(call own_check,$(FAULTS),hold_buffers.py) \
 	    $(FAULTS)/hold_planted.odb,hold_buffers.py)
+
+# The spare check of the wide revision must fail on a copy of its routed database with a spare removed, one freed,
+# one untied and a spare flip-flop behind a clock gate.
+spares-fault:
+	@mkdir -p $(FAULTS)
+	@PLANT_DIR=$(FAULTS) $(LAYOUT) tests/cases/plant_spares.tcl > $(FAULTS)/plant_spares.log 2>&1 || \
+	    { tail -20 $(FAULTS)/plant_spares.log; exit 1; }
+	$(call planted,spares,SPARE_REPORT="$(SPARE_REPORT)" $(call own_check,$(FAULTS),spares.py) $(FAULTS)/spares_planted.odb \
+	    $(BUILD)/scan_chains.txt,spares.py)
 
 # The handshake rules must fail on each copy of the RTL with one of the four handshake faults of tests/cases in it.
 HANDSHAKE_FAULTS := ack_without_request stale_ack_ignored request_late confirm_too_early
@@ -649,6 +692,7 @@ check-faults: views
 	$(call planted,idle_power,DESIGN_FILE=$(POWER_DESIGN_JSON) $(call own_check,$(FAULTS),idle_power.py) $(FAULTS)/counter_at_idle.v \
 	    $(BUILD)/views/$(DESIGN).spef,idle_power.py))
 	@$(MAKE) --no-print-directory hold-buffers-fault
+	$(if $(filter wide,$(REVISION)),@$(MAKE) --no-print-directory spares-fault)
 	@echo "check-faults: every check failed on its planted fault and on a missing input"
 
 versions:

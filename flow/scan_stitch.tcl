@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/scan_trace.tcl
-read_stage global_place 0
+# the wide revision's spare flip-flops are placed after global placement and join the chains here
+read_stage [expr {$wide ? "spares" : "global_place"}] 0
 
 set block [ord::get_db_block]
 set db [ord::get_db]

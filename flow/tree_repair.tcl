@@ -33,6 +33,13 @@ foreach iterm [$trunk getITerms] {
 }
 set_dont_touch $held
 
+# The wide revision's spare flip-flops stayed free while the tree was built and are held from here on.
+if {$wide} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
+}
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # hold into the SRAMs first, so that no later repair pads the loop for them
