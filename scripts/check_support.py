@@ -7,7 +7,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
-SRAM_MODEL = ROOT / "rtl/sim/fakeram_256x128.sv"
+# the wide revision has one 256 x 256 SRAM for each bank
+SRAM_MODEL = ROOT / ("rtl/sim/fakeram7_256x256.sv" if os.environ.get("REVISION") == "wide" else "rtl/sim/fakeram_256x128.sv")
 THRESHOLD_FLAVOURS = ("L", "R", "SL")
 
 

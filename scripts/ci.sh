@@ -24,7 +24,7 @@ step() {
 signoff_step() {
     local log=$1
     shift
-    signoff run signoff/horcajo_em.toml "$@" > $log 2>&1
+    signoff run ${config:-signoff/horcajo_em.toml} "$@" > $log 2>&1
     local status=$?
     grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" $log
     [ $status -eq 0 ] || return 1
@@ -39,8 +39,16 @@ eco_bench() {
     make handshake-rules REVISION=eco BUILD=build/eco THREADS=$THREADS
 }
 
+# the wide revision's bench and handshake rules, on its patched copy of the sources
+wide_bench() {
+    make wide-source || return 1
+    config=signoff/horcajo_em_wide.toml signoff_step build/ci/signoff_wide_bench.out --only lock,design,bench --out build/signoff_ci_wide -j $THREADS || return 1
+    make handshake-rules REVISION=wide BUILD=build/wide THREADS=$THREADS
+}
+
 step signoff_function signoff_step build/ci/signoff_function.out --only lock,design,bench,mutants,coverage --out build/signoff_ci -j $THREADS
 step signoff_eco_bench eco_bench
+step signoff_wide_bench wide_bench
 step handshake_rules make handshake-rules handshake-rules-fault pending-check-fault THREADS=$THREADS
 step flow make ci-flow THREADS=$THREADS
 step floorplan_fault make check-floorplan-fault THREADS=$THREADS
