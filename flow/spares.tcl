@@ -69,7 +69,7 @@ foreach group $groups {
         if {$slot % ($spare_cells_per_tie + 1) == 0} {
             set tie_name spare_${group}_tie_[expr {$slot / ($spare_cells_per_tie + 1)}]
             set tie [odb::dbInst_create $block $tie_master $tie_name]
-            set tie_net [odb::dbNet_create $block $tie_name]
+            set tie_net [odb::dbNet_create $block ${tie_name}_low]
             [$tie findITerm L] connect $tie_net
             set instances [list $tie]
             incr slot

@@ -12,6 +12,12 @@ base = "build/horcajo_em"
 name = "fakeram7_256x256"
 model = ["rtl/sim/fakeram7_256x256.sv"]
 
+# The base's routed database, which the [frozen] table starts from, places the 256 x 128 SRAM. Its views are
+# loaded only to read that database.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/horcajo_em_func.sdc"]
