@@ -123,6 +123,14 @@ victim-paths: finish
 	@$(LAYOUT) flow/report_victim_paths.tcl > $(LOGS)/victim_paths.log 2>&1 || { tail -20 $(LOGS)/victim_paths.log; exit 1; }
 	@grep -h "^victim\|slack\|^Startpoint\|^Endpoint\|^Mode\|^Corner" $(BUILD)/reports/victim_paths.txt
 
+# setup slack of the paths through the nets that the victim-choice change taps, for the wide revision's spares,
+# outside make signoff
+.PHONY: spare-taps
+spare-taps: finish
+	@mkdir -p $(LOGS)
+	@$(LAYOUT) flow/report_spare_taps.tcl > $(LOGS)/spare_taps.log 2>&1 || { tail -20 $(LOGS)/spare_taps.log; exit 1; }
+	@grep -h "^spare tap" $(LOGS)/spare_taps.log
+
 # paths that the core period binds (counters, ports) and the clock arrival at the main registers, outside make
 # signoff
 .PHONY: grade-paths
@@ -142,6 +150,12 @@ LAYOUT_PICTURE ?= doc/layout.png
 layout-picture: detail_route
 	BUILD_DIR=$(BUILD) PICTURE_STAGE=detail_route PICTURE_WIDTH=360 PICTURE_WIRES=1 PICTURE_FILE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+
+# the wide revision's spare cells over the whole die, committed for its record
+.PHONY: spare-picture
+spare-picture: detail_route
+	BUILD_DIR=$(BUILD) PICTURE_FILE=runs/$(REVISION)_spares.png QT_QPA_PLATFORM=offscreen \
+	    timeout 300 openroad -gui -no_init flow/picture_spares.tcl > $(LOGS)/spare_picture.log 2>&1
 
 # the ECO's cells around the victim choice, committed for an ECO revision's record
 .PHONY: eco-picture
