@@ -229,6 +229,46 @@ Fast grade
 
 The fast revision is a layout of the base RTL, so its RTL, bench and mutants are the base's. Its design file runs every bench run at +period_ns=0.9142, so the bench, sign-off's gatesim on the fast netlists, the workload's activity for power and the lookup rate are at the fast clock. On the build of record 14 the sign-off run passed 16 of 16 bench items and 24 of 24 gatesim items, with 1,094.1 Mpps. The mutants check caught 29 of 30 and 19 of 20 control mutants, as at 1.0667 ns. Coverage was 100% of lines and 99.5% of branches, against 100% of both at 1.0667 ns. The branch left out is a read window's access that waits for its grant (the update engine's READ_ACCESS phase in a cycle without a grant): at the faster clock the management side's read requests reach the core in other clk cycles, and in these runs every read found its grant at once. No run was added for it, because the bench is locked. handshake_rules passed its 12 runs at 0.9142 ns, and the high-fill run's fill at the first drop was 90.3%, against 92.19% at 1.0667 ns. CI runs the bench at 1.0667 ns only.
 
+Wide-SRAM derivative
+--------------------
+
+The wide revision's RTL is the base's with ``wide/design.patch`` applied to a copy (``make wide-source``), and its design file lists that copy, so the locked bench, sign-off's gatesim on the wide netlists, coverage and mutants run on the wide RTL. A sign-off run of lock, design, bench, mutants and coverage on that copy passed 16 of 16 bench items with 937.2 Mpps and 92.19% fill at the first drop, as in the base. Coverage was 100% of lines and branches. The mutants check caught 29 of 30 mutants and 19 of 20 control mutants. The two survivors are those of the base (number 5, the flush request's withdrawal, and number 92, the step end's phase term). The draw's mutants in ``bank.sv`` touched the new enables and the row gate, and all were caught.
+
+The draw does not reach every fault of the new write path, so eight more mutants of the wide ``bank.sv`` were run through the same design and bench checks, one changed line each, on copies outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+     - Runs that failed first
+   * - The write mask removed, so a sweep writes the held row
+     - caught
+     - flush, core_reset (a hit on a stale entry in the first cycle after the reset), chains, mgmt_reset, windows, snapshot_reset
+   * - The write mask taken from write_enable instead of the engine's write (the same fault as above)
+     - caught
+     - the same six runs
+   * - The merge selecting by the low bit of write_slot only, as the base's halves do
+     - caught
+     - chains, flush, windows
+   * - The merge with the bits of write_slot swapped
+     - caught
+     - nine runs, workload and update first
+   * - The chip enable without the engine's write
+     - caught
+     - eleven of the twelve runs
+   * - The new slot ORed into the held one instead of replacing it
+     - caught
+     - update (a refresh), workload, chains, flush, windows, high_fill and others
+   * - The write enable without the sweep, so a sweep writes nothing
+     - caught
+     - flush, core_reset, mgmt_reset, windows, snapshot_reset
+   * - The merge taking the held row from the SRAM's read data instead of the row register
+     - caught
+     - every run but snapshot_reset and registers
+
+No mutant survived, so the wide revision has no own bench beyond the locked one. CI runs the locked bench and the handshake rules on the wide RTL. ``tests/cases/negative_run.py`` writes configurations for the base's SRAM and limits, so the eight copies took the wide limits and SRAM model by hand.
+
 Eco bench on the base RTL
 -------------------------
 
