@@ -39,11 +39,21 @@ def undriven_loads(netlist, drivers):
     """Unannotated drivers whose net reaches another pin."""
     uses = Counter()
     pins = {}
+    cells = set()
     for cell, name, connections in instances(netlist):
+        cells.add(name)
         for pin, connection in connections.items():
             uses[connection] += 1
             pins[f"{name}/{pin}"] = connection
-    return [driver for driver in drivers if uses[pins.get(driver.replace("\\", ""), "")] != 1]
+    loaded = []
+    for driver in drivers:
+        pin = driver.replace("\\", "")
+        # an output that the netlist leaves open, as a spare cell's, has no net and no load
+        if pin not in pins and pin.rsplit("/", 1)[0] in cells:
+            continue
+        if uses[pins.get(pin, "")] != 1:
+            loaded.append(driver)
+    return loaded
 
 
 def power(netlist, spef, activity, log):
