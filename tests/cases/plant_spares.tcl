@@ -4,11 +4,16 @@ set block [ord::get_db_block]
 
 # Four faults in a copy of the routed database: a spare gate removed, one no longer dont_touch, one input of
 # another taken off its tie, and a spare flip-flop's clock moved behind a clock gate of the engine.
+foreach net [$block getNets] {
+    if {[string match spare_*_tie_*_low [$net getName]]} { $net setDoNotTouch 0 }
+}
 set gates [lsort [lmap inst [$block getInsts] {
     expr {[string match spare_*_AO32x1_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
 if {[llength $gates] < 3} { error "only [llength $gates] AO32x1 spares" }
-odb::dbInst_destroy [$block findInst [lindex $gates 0]]
+set removed [$block findInst [lindex $gates 0]]
+$removed setDoNotTouch 0
+odb::dbInst_destroy $removed
 [$block findInst [lindex $gates 1]] setDoNotTouch 0
 set untied [$block findInst [lindex $gates 2]]
 $untied setDoNotTouch 0
