@@ -1,6 +1,6 @@
 # Paths that the core period binds, on the final database by the flow's extraction at both corners: the event
-# counters' increments into their top bits, the learn, key and result ports, and the late clock arrival at the
-# row, result, key and SRAM clock pins.
+# counters' increments into their top bits, the learn, key and result ports, the SRAMs' read data into the
+# compare registers, and the late clock arrival at the row, result, key and SRAM clock pins.
 set ::clock_tree_built 1
 source flow/settings.tcl
 read_stage final 1 {slow fast}
@@ -34,6 +34,10 @@ report_checks -path_delay max -from [get_ports {learn_*}] -format full_clock_exp
 report_checks -path_delay max -from [get_ports {key_*}] -digits 1 >> $report
 report_checks -path_delay max -to [get_ports {result_* learn_ready}] -format full_clock_expanded -digits 1 >> $report
 
+# compares
+set compares [register_pins {^gen_way\[\d\]\.u_bank\.r_(slot_hits|hit|pointer)} D]
+report_checks -path_delay max -to $compares -format full_clock_expanded -digits 1 >> $report
+
 # clock arrival
 set channel [open $report a]
 foreach {label pattern} {
@@ -45,7 +49,7 @@ foreach {label pattern} {
     puts $channel [format "late clock arrival at the %s, SS: %.1f to %.1f ps over %d pins" $label \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 }
-set arrivals [lmap pin [register_pins {^gen_way\[\d\]\.u_bank\.u_(hi|lo)\.u_macro$} clk] { get_property $pin arrival_max_rise }]
+set arrivals [lmap pin [register_pins {^gen_way\[\d\]\.u_bank\.u_(hi|lo|sram)\.u_macro$} clk] { get_property $pin arrival_max_rise }]
 puts $channel [format "late clock arrival at the SRAMs, SS: %.1f to %.1f ps over %d pins" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 close $channel
