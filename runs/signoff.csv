@@ -96,3 +96,22 @@ horcajo_em_fast,setup_slack_ns,0.030876
 horcajo_em_fast,synth_cells,22125
 horcajo_em_fast,timed_endpoints,32600
 horcajo_em_fast,wire_length_um,588736
+horcajo_em_wide,bench_fill_at_first_drop,92.19
+horcajo_em_wide,bench_full_end_ns,106784
+horcajo_em_wide,bench_full_start_ns,102302
+horcajo_em_wide,bench_idle_end_ns,109046
+horcajo_em_wide,bench_idle_start_ns,106805
+horcajo_em_wide,bench_lookup_mpps,937.2
+horcajo_em_wide,cell_area_um2,4928.78
+horcajo_em_wide,core_area_um2,44157.1
+horcajo_em_wide,die_area_um2,46029.9
+horcajo_em_wide,excepted_endpoints,13760
+horcajo_em_wide,exceptions,11
+horcajo_em_wide,hold_slack_ns,0.000639
+horcajo_em_wide,max_delays_ns,19.0667
+horcajo_em_wide,period_ns,1.0667
+horcajo_em_wide,power_mw,96.7157
+horcajo_em_wide,setup_slack_ns,0.131448
+horcajo_em_wide,synth_cells,22556
+horcajo_em_wide,timed_endpoints,32534
+horcajo_em_wide,wire_length_um,517533
