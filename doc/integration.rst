@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-horcajo-em is delivered as one hardened block, ``horcajo_em``, with twelve SRAMs inside. Chip integration places 32 copies, two per pipe. This document lists the views, what the block expects from the chip around it, and what the chip must check at its own level.
+horcajo-em is delivered as one hardened block, ``horcajo_em``, with twelve SRAMs inside, or six in the wide revision. Chip integration places 32 copies, two per pipe. This document lists the views, what the block expects from the chip around it, and what the chip must check at its own level.
 
 Views
 -----
 
-Five revisions are delivered: two pairs of a layout and its next stepping at 937.5 MHz, and the fast grade at 1093.75 MHz:
+Six revisions are delivered: two pairs of a layout and its next stepping at 937.5 MHz, the fast grade at 1093.75 MHz, and the wide revision for the chip's memory plan with one 256 x 256 SRAM for each bank:
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,11 @@ Five revisions are delivered: two pairs of a layout and its next stepping at 937
    * - Fast grade
      - fast: a layout of the base RTL closed at 1093.75 MHz for a pipe of seven 100GbE ports, which replaces the base in the chip's floorplan (specification, section "Fast grade")
      - ``build/fast/views/``, with ``REVISION=fast BUILD=build/fast``
+   * - Wide-SRAM derivative
+     - wide: the base RTL with one fakeram7_256x256 for each bank, laid out at 937.5 MHz with spare cells for the victim-choice change in metal only, which replaces the base in the chip's floorplan (specification, section "Wide-SRAM derivative")
+     - ``build/wide/views/``, with ``REVISION=wide BUILD=build/wide``
 
-A chip that tapes out the base layout changes to the eco revision at the next stepping, and one that tapes out the lp layout changes to the lp_eco revision. The fast grade is for a chip with seven ports on each pipe instead of six, whose clk runs at 1093.75 MHz (914.2 ps). It has no next stepping: the victim-choice ECO has not been applied to it. Each revision's views go with that revision alone: the netlists, parasitics, timing views and chain lists of the layouts differ, while their abstracts, pins and outline are equal. ``make signoff`` builds all five.
+A chip that tapes out the base layout changes to the eco revision at the next stepping, and one that tapes out the lp layout changes to the lp_eco revision. The fast grade is for a chip with seven ports on each pipe instead of six, whose clk runs at 1093.75 MHz (914.2 ps). It has no next stepping: the victim-choice ECO has not been applied to it. The wide revision is for a chip whose memory plan gives each bank one 256 x 256 SRAM. It carries the base's victim choice, and its spare cells let that choice be changed later in the metal layers only. Each revision's views go with that revision alone: the netlists, parasitics, timing views and chain lists of the layouts differ, while their abstracts, pins and outline are equal. ``make signoff`` builds all six.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +71,10 @@ The lp revision keeps the base's pins and pin order, outline, power grid and SRA
 The lp_eco revision is to the lp revision what the eco revision is to the base. The ECO script that made the eco revision runs on the lp revision's routed database, with SRAMs, pins, power grid and clock tree frozen. It removed the counter's two flip-flops and 19 cells that lost their loads and added 119 cells: twelve pointer flip-flops, four each as new sinks of three existing clock leaves, and 107 gates. Its repair swapped four cells of the lp layout to LVT and sized one register up, which moved it in its row. The sign-off command's frozen table checks ports, pins, pin order, outline, clock tree, placement and the M8 and M9 layers against the lp revision's routed database, and the own checks ``grid_frozen``, ``frozen_except`` and ``view_dropin`` check every supply wire and SRAM, the table's exceptions against the ECO's cell report, and the abstract and timing views against the base's. The pointers joined scan chain 3 (745 flip-flops instead of 743 with the counter's two gone) and chain 4 twice (752 instead of 744), so the chip's scan patterns for the lp_eco revision come from its own chain list.
 
 The fast grade keeps the base's pins and pin order, outline, power grid and SRAM places, as the lp revision does, and the sign-off command's frozen table and the own checks ``grid_frozen`` and ``view_dropin`` check them against the base. Everything inside differs, and its timing views are those of a 914.2 ps clock, so a chip at 1093.75 MHz must take its netlist, parasitics, timing views, constraints and chain list from ``build/fast/views/``. The written constraints ``horcajo_em_func.sdc`` hold clk at 914.2 ps. The constraint files of the repository give the same period only with CORE_PERIOD=914.2 in the environment, as make sets it for ``REVISION=fast``. Its chains were stitched again after the tree, as in the lp revision.
+
+The wide revision keeps the base's pins and pin order, outline and M8 and M9 straps, and the sign-off command's frozen table checks them against the base's routed database. Its SRAMs are six fakeram7_256x256 in three columns instead of twelve fakeram_256x128 in six, so its rows, lower straps, cells, clock tree and chains are its own, and ``grid_frozen`` does not apply. ``view_dropin`` compares its abstract and timing views with the base's. It runs at 937.5 MHz with the base's constraints, and its netlist, parasitics, timing views and chain list come from ``build/wide/views/``. Its chains on clk hold 746 flip-flops each, the 18 spare flip-flops among them.
+
+The wide revision carries 366 spare cells for the victim-choice change in metal only, all LVT and marked dont_touch: 244 logic gates (INVx1, AND2x2, OR2x2, NOR2x1, NAND2x1, AO21x1, AO32x1, AO221x1, XOR2x2), 47 BUFx2 to isolate the nets that the change taps, 8 delay cells for hold (HB1xp67, HB2xp67), 18 scan flip-flops SDFHx1 on ungated leaves of clk and 49 tie-low cells that hold their inputs. Their instances are named ``spare_GROUP_FUNCTION_N``. They stand in seven groups: ``spare_victim_*`` at the engine's victim-choice registers, near the centre of the middle band, and ``spare_wayW_*`` at the slot selects of way W, by the foot of that way's SRAM column, each way's group with three of the flip-flops (``runs/wide_spares.png``). Their outputs are open, and the spare flip-flops' outputs reach only the next scan input. A change made from them must keep every placed cell, fill included, where it is, and rewires the spares' inputs and outputs in the metal layers; the chains and the clock tree stay as they are.
 
 ``view_dropin`` compares, for the abstract, the macro's name, class, size and origin, every pin's direction, use and port shapes by layer, and the obstruction area on each layer, and for each corner's timing view the library's units and conditions, the cells, pins, directions and every pin's arcs by related pin, timing type, sense and condition. These must be equal. The values of the arcs, the pin capacitances and limits and the cell area may differ, and the check lists the largest change of each kind. On the lp build that ``runs/`` record 12 describes, everything that must be equal was equal (273 pins, obstructions on 15 layers, 524 arcs in each corner), and the largest changes, lp less base, were:
 
@@ -114,12 +121,14 @@ The ring's ports keep their 3.6 ns budget with these changes. result_hit's outpu
 
 On the lp_eco build that ``runs/`` record 13 describes, ``view_dropin`` found everything that must be equal equal as well. Its largest changes against the base are those of the lp revision within 0.05 ps, apart from the late clock latency (+30.7, +16.7 and +8.8 ps at slow, typical and fast), which the four new sinks on each of three leaves add to, and the cell area (233.4 um2 under the base's instead of 245.6).
 
+On the wide build that ``runs/`` record 15 describes, ``view_dropin`` found everything that must be equal equal. Its largest changes against the base at the slow corner are -15.0 ps of early clock latency at clk, +100.8 ps of clock to output at ring_out_data[17] on mgmt_clk, -501.4 ps of setup at ring_in_addr[0], -132.3 ps of output transition at result_valid and 86.3 um2 more cell area, the spare cells' 35.2 um2 among it.
+
 On the fast build that ``runs/`` record 14 describes, ``view_dropin`` found everything that must be equal equal. Its largest changes against the base at the slow corner are +26.6 ps of late clock latency at clk, +125.3 ps of clock to output at ring_out_data[30] on mgmt_clk, -417.5 ps of setup at ring_in_addr[0], +132.4 ps of output transition at result_hit, +14.9 fF of pin capacitance at scan_out[7], and 144.4 um2 less cell area. The minimum pulse width at clk is 42.8 ps shorter.
 
 Layout abstract of the SRAMs
 ----------------------------
 
-The kit has no layout of the SRAM, so the merged GDS holds an abstract of it in each of the twelve places: the pins and supply rails of the SRAM's LEF, with the M4 supply rails trimmed to start 40 nm past the signal pins, where the LEF draws them 24 nm away. Chip integration replaces the cell ``fakeram_256x128`` with the memory's own layout. The block's DRC and LVS were run on the GDS with this abstract, so they rest on it and must be repeated on the chip with the real memory.
+The kit has no layout of the SRAM, so the merged GDS holds an abstract of it in each of the twelve places: the pins and supply rails of the SRAM's LEF, with the M4 supply rails trimmed to start 40 nm past the signal pins, where the LEF draws them 24 nm away. Chip integration replaces the cell ``fakeram_256x128`` with the memory's own layout, and in the wide revision the cell ``fakeram7_256x256`` in each of its six places, drawn in the same way. The block's DRC and LVS were run on the GDS with this abstract, so they rest on it and must be repeated on the chip with the real memory.
 
 Timing views against the block
 ------------------------------
@@ -184,7 +193,7 @@ The fast grade keeps the same budgets at the pins in ps, so the neighbours keep 
 Power
 -----
 
-VDD and VSS pins are on M9. The block was signed off with one bump per rail every 50 um, the two rails' lattices offset by 25 um. The static drop inside the block is judged against 3% of 0.7 V with each SRAM at 6 mW, and at 7 mW in the fast grade, whose cells also draw more at its faster clock. The worst rail dropped 1.90% in the 937.5 MHz revisions and 2.22% in the fast grade (runs/ record 14). The drop of the chip grid up to the bumps comes on top, so the chip budget must leave room for the block's share.
+VDD and VSS pins are on M9. The block was signed off with one bump per rail every 50 um, the two rails' lattices offset by 25 um. The static drop inside the block is judged against 3% of 0.7 V with each SRAM at 6 mW, and at 7 mW in the fast grade, whose cells also draw more at its faster clock. The worst rail dropped 1.90% in the 937.5 MHz revisions and 2.22% in the fast grade (runs/ record 14). The wide revision's six SRAMs are taken as 12 mW each, the same 72 mW in all, and its worst rail dropped 1.89% (VDD, runs/ record 15). The drop of the chip grid up to the bumps comes on top, so the chip budget must leave room for the block's share.
 
 Test
 ----

@@ -308,7 +308,7 @@ This leaves about 450 ps of the 1066.7 ps period. The row registers sit at the f
 Freezes and revisions
 ---------------------
 
-The RTL froze at commit a0e7199, which also fixed the outline. The netlist froze at commit 7667b1b, where ``make signoff`` signed off the base revision (runs/ record 07). The eco revision, built on that base, was signed off at commit 48d591d (runs/ record 08), which changes no RTL or flow script. From then on the base revision's RTL, scripts and database are rebuilt unchanged. A change comes only as an ECO on the base's routed database, with its RTL and bench changes as patches in ``eco/``, or with a reason from a report, a review or a failing test. The eco revision is the one functional ECO of the requirements. The lp revision, a low-power layout of the same RTL with its own synthesis and layout settings, was signed off in release 1.1 (runs/ record 12, section "Low-power layout" below). The lp_eco revision, the same ECO on the lp revision's routed database, was signed off in release 1.2 (runs/ record 13, section "ECO on the low-power layout" below).
+The RTL froze at commit a0e7199, which also fixed the outline. The netlist froze at commit 7667b1b, where ``make signoff`` signed off the base revision (runs/ record 07). The eco revision, built on that base, was signed off at commit 48d591d (runs/ record 08), which changes no RTL or flow script. From then on the base revision's RTL, scripts and database are rebuilt unchanged. A change comes only as an ECO on the base's routed database, with its RTL and bench changes as patches in ``eco/``, or with a reason from a report, a review or a failing test. The eco revision is the one functional ECO of the requirements. The lp revision, a low-power layout of the same RTL with its own synthesis and layout settings, was signed off in release 1.1 (runs/ record 12, section "Low-power layout" below). The lp_eco revision, the same ECO on the lp revision's routed database, was signed off in release 1.2 (runs/ record 13, section "ECO on the low-power layout" below). The fast grade, a layout of the base RTL at 1093.75 MHz, followed in release 1.3 (runs/ record 14), and the wide revision, the base RTL with one 256 x 256 SRAM for each bank and spare cells, in release 1.4 (runs/ record 15, section "Wide-SRAM derivative" below).
 
 Size and number of ways
 -----------------------
@@ -901,3 +901,5 @@ Targets
 ~~~~~~~
 
 The wide revision's limits are the base's, with each SRAM taken as 12 mW for static IR drop and the base's outline as a goal. Every other target stays: setup at SS, TT and FF with 5% OCV and 30 ps in both modes, hold at SS and FF with 8 ps, port budgets and port skew, the relocation step in one cycle, key to result in at most 6 cycles, 47% starting utilization, SLVT at most 28% of cells, M1 to M7 for signal, DRC and LVS, antennas, full scan with every chain shifted, clock gating, idle standard-cell power at most 15% of full load and no control output unknown after reset. The lookup rate is at least 893 Mpps. The own checks are slvt_share, outline, idle_power, scan_shift through the chains with the spare flip-flops, xcheck, hold_buffers, handshake_rules, view_dropin against the base's views and spares. The grid check grid_frozen does not apply, because the SRAMs, rows and lower straps move. The chip view is held by the sign-off configuration's [frozen] table against the base's final.def (ports, pins, pin order, outline, M8, V8 and M9).
+
+The first layout of this plan met every target: setup +131.4 ps, the relocation loop +144.5 ps and hold +0.6 ps at sign-off, a drop of 1.89%, 4.9% SLVT cells, and 1.14 mW idle against 9.04 mW at full load. The paths through the tapped registers keep at least +179.7 ps by the flow's extraction (runs/ record 15).
