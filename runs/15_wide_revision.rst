@@ -31,9 +31,10 @@ xcheck, scan_shift (seven chains of 746 flip-flops on clk and 583 on mgmt_clk) a
 idle_power could not run in that pass: it counted the spare cells' open outputs as loaded nets without
 parasitics. The check now passes over an output that the netlist leaves open on a known cell, and still fails on an
 unknown driver (commit 4b1840e). Run again on the same build it gave ``CHECK idle_power PASS idle 1.14 mW over full
-load 9.04 mW = 12.6%, leakage 0.30% of full load``. ``make spares-fault REVISION=wide`` saw the spare check fail on
-a copy with a spare removed, one freed from dont_touch, one input untied and a spare flip-flop moved behind a clock
-gate, and on a missing input.
+load 9.04 mW = 12.6%, leakage 0.30% of full load``. ``make check-faults REVISION=wide BUILD=build/wide`` on the same
+build saw every own check fail on its planted fault and on a missing input, the spare check among them on a copy
+with a spare removed, one freed from dont_touch, one input untied and a spare flip-flop moved behind a clock gate
+(six faults found), and idle_power at 18.6% with the victim counter reaching the slot selects in every cycle.
 
 Figures
 -------
