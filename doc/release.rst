@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds the wide revision, a derivative of the base RTL of the netlist freeze with one fakeram7_256x256 for each bank in place of the pair of 256 x 128 SRAMs, laid out at 937.5 MHz as a drop-in for the base in the chip's floorplan, with the base's victim choice and spare cells from which the victim-choice change can later be made in metal only. Its limits are the base's, with each SRAM taken as 12 mW for the drop and the base's outline as a goal. The base, eco, lp, lp_eco and fast revisions stay as released. ``make signoff THREADS=8 SIGNOFF_CORES=10`` from an empty build folder at commit 63f5d8a, in a fresh clone, with a rebuild of release 1.3 at four threads beside it for its first 100 minutes, built the six revisions in 184 minutes and gave SIGNOFF PASS (--release) for the base, the eco, the lp, the lp_eco, the fast and the wide revision, with every own check passing but the lp revision's full-load power, which stays open and listed in ``tb/pending``. The wide revision's record check passed 21 of 21 against its figures of the run with ``--record`` at ee15c24 (runs/ record 15). The five released revisions' final DEF, netlist, chain list, SPEF, LEF, netlist view, three timing views and written constraints are byte-equal to those of a rebuild by make at c4fe476 from an empty build folder on the same machine, and their GDS equal by KLayout's layout comparison; the copy of ``horcajo_em_common.sdc`` among the views differs, as its SRAM constraints now match either memory. The builds of release 1.3's own run were not kept on this machine, so the comparison is with that rebuild; the base built earlier in this release was byte-equal to release 1.3's own run in the same files. The six revisions are signed off at 63f5d8a, which holds the release's commits, the 20 from d89cd27 to 63f5d8a. The later commits change documents and records only: record 15 with the pictures of the layout and of the spare cells, the integration notes, the specification's figures and the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The wide revision's RTL: a wrapper and a model for fakeram7_256x256, and a patch that gives each bank one SRAM written a whole row at a time (the held row with the new slot merged in, zeros in a sweep), applied to a copy by ``make wide-source``, with the copy's design file listing its RTL. The base's sources and SRAM instance names are unchanged.
+     - ``wide/design.patch``, ``rtl/sram_256x256.sv``, ``rtl/sim/fakeram7_256x256.sv``, the Makefile (``REVISION=wide``)
+   * - The wide limits and the wide revision's sign-off configuration, with its [frozen] table against the base's final DEF (ports, pins, pin order, outline, M8, V8 and M9). The SRAM entries moved from the shared include to the configurations that use them, and each names its own SRAM model. The SRAM constraints match either memory.
+     - ``signoff/horcajo_em_wide.limits.toml``, ``signoff/horcajo_em_wide.toml``, ``signoff/horcajo_em.toml``, ``signoff/horcajo_em_fast.toml``, ``signoff/horcajo_em_common.toml``, ``constraints/horcajo_em_common.sdc``
+   * - The wide floorplan: three SRAM columns of two ways, (0, 5), (1, 4) and (2, 3), with 23.76 um channels on the pin side and the base's rows and outline; synthesis, equivalence and the GDS merge take the revision's SRAM
+     - ``flow/floorplan.tcl``, ``flow/settings.tcl``, ``flow/gds.py``, ``tools/synth.tcl``, ``tools/equivalence.tcl``
+   * - 366 spare cells, sized by mapping the victim-choice patches of the eco and lp_eco builds onto the spare functions and adding at least half again, placed in seven groups after global placement, tied and held by dont_touch, with 18 scan flip-flops on ungated leaves of clk in the chains; the spare mapping with its proof, the tap report and the spare picture
+     - ``flow/spares.tcl``, ``flow/tree_repair.tcl``, ``flow/scan_stitch.tcl``, ``make spare-map``, ``make spare-taps``, ``make spare-picture``
+   * - The own check spares, with its planted faults; idle_power passes over an output that the netlist leaves open on a known cell; the simulations take the revision's SRAM model; CI runs the locked bench and the handshake rules on the wide RTL
+     - ``scripts/spares.py``, ``scripts/spares.tcl``, ``scripts/idle_power.py``, ``tests/cases/plant_spares.tcl``, ``.ci/`` and the Makefile
+   * - The plan of the wide revision and its review (W1 to W9)
+     - the specification (Wide-SRAM derivative), the design review (Review of the wide-SRAM derivative)
+   * - Figures of the wide revision: setup +131.4 ps, relocation loop +144.5 ps, hold +0.6 ps, 937.2 Mpps, SLVT 4.9%, drop 1.89% with the SRAMs at 12 mW, 9.04 mW and 1.14 mW (12.6%), 4,929 um2 with the spares, 1,993 hold buffers
+     - runs/ record 15
+
+What the release does not settle:
+
+- The victim-choice change has not been tried on the wide layout's spare cells. The spare count rests on the mapped patch and the tap slack (at least +179.7 ps by the flow's extraction) on the plan; a metal-only change must still pass the [frozen] keep of the wide revision's own final DEF.
+- The wide revision's hold is thinnest at the ring inputs (+0.6 ps at FF, ring_in_addr[3] in both modes).
+- The copy of ``horcajo_em_common.sdc`` among each revision's views now matches either SRAM (``*/fakeram*``), so in the released revisions it differs from release 1.3's copy, while the written constraints that hold the derates are equal.
+- The wide revision's power figures rest on the typical-only SRAM model, as the others' do, and its GDS holds the SRAM abstracts.
+- The items that release 1.3 leaves open are unchanged, among them the lp revision's full-load power, listed in ``tb/pending``.
+
+
 Release 1.3
 -----------
 

@@ -193,7 +193,28 @@ The base built again from an empty build folder with this change (``make views B
 final DEF, netlist, chain list, SPEF, LEF, three timing views and written constraints byte-equal to those of the
 release run at c4fe476. The copy of ``horcajo_em_common.sdc`` among its views differs, because the SRAM
 constraints of that file now match either memory (``*/fakeram*``); the written constraints that hold the derates
-are equal. The release run compares all five released revisions.
+are equal.
+
+The release run, ``make signoff THREADS=8 SIGNOFF_CORES=10`` from an empty build folder at commit 63f5d8a in a
+fresh clone, took 184 minutes and gave:
+
+::
+
+    revision base: SIGNOFF PASS horcajo_em, own checks pass
+    revision eco: SIGNOFF PASS horcajo_em-eco, own checks pass
+    revision lp: SIGNOFF PASS horcajo_em-lp, own checks pass, with open items listed in tb/pending
+    revision lp_eco: SIGNOFF PASS horcajo_em-lp-eco, own checks pass
+    revision fast: SIGNOFF PASS horcajo_em_fast, own checks pass
+    revision wide: SIGNOFF PASS horcajo_em_wide, own checks pass
+
+The wide revision's run passed 30 checks, its record check 21 of 21 against the figures of the run with
+``--record`` at ee15c24, and its own checks gave the figures above again (idle 1.14 mW of 9.04 mW, 12.6%; 1,993
+hold buffers; 366 spares). The builds of release 1.3's own run were not kept on this machine, so release 1.3 was
+built again by make at c4fe476 from an empty build folder (base, eco, lp, lp_eco and fast, to views), at four
+threads beside the release run. The release run's five released revisions have a final DEF, netlist, chain list,
+SPEF, LEF, netlist view, three timing views and written constraints byte-equal to that rebuild's, and GDS equal by
+KLayout's layout comparison (a comparison of two different layouts was seen to report a difference). Only the
+copy of ``horcajo_em_common.sdc`` among the views differs, as above.
 
 Not run or not checked
 ----------------------
