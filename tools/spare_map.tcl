@@ -4,7 +4,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 set_thread_count $::env(THREADS)
 
-# slow corner, every Vt
+# slow corner, every Vt, since the patch holds cells of every flavour; only LVT cells are freed for the mapping
+# below, because the spares are LVT and a metal-only change cannot swap a flavour
 set libraries {}
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -31,13 +32,19 @@ set models [open $out/logic_models.v w]
 puts $models $logic_models
 close $models
 
-# spare set
+# spare set: the logic functions of the spare list in flow/settings.tcl, less those that SPARE_BARRED names
 # BUFx2 is freed only because mapping refuses a library without a buffer; the check below fails if one is used.
-set spare_functions {INVx1 AND2x2 OR2x2 NOR2x1 NAND2x1 AO21x1 AO32x1 AO33x2 AO221x1 XOR2x2}
+set spare_functions {INVx1 AND2x2 OR2x2 NOR2x1 NAND2x1 AO21x1 AO32x1 AO221x1 XOR2x2}
 set spare_registers {DFFHQNx1}
+set barred {}
+if {[info exists ::env(SPARE_BARRED)]} {
+    set barred $::env(SPARE_BARRED)
+}
 set_dont_use *
 foreach function [concat $spare_functions $spare_registers BUFx2] {
-    unset_dont_use ${function}_ASAP7_75t_*
+    if {$function ni $barred} {
+        unset_dont_use ${function}_ASAP7_75t_L
+    }
 }
 
 set_register_policy keep
@@ -47,6 +54,10 @@ set_design_rules -same_polarity
 read_rtl -library kit -build_library kit $out/logic_models.v
 read_rtl -top spare_patch $out/patch.v
 
+# Where the patch's taps arrive late, the mapping is timed against their arrivals on the start layout.
+if {[file exists $out/patch.sdc]} {
+    read_sdc $out/patch.sdc
+}
 synthesize
 write_netlist $out/spare_mapped.v
 report_cell_usage > $out/cell_usage.txt

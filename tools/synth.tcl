@@ -6,9 +6,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 
 # slow corner, LVT first for the time unit, the SRAM last
-# The wide revision has one 256 x 256 SRAM for each bank.
+# The wide revision and its metal-only ECO have one 256 x 256 SRAM for each bank.
 set sram fakeram_256x128
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "wide"} {
+if {[info exists ::env(REVISION)] && $::env(REVISION) in {wide wide_eco}} {
     set sram fakeram7_256x256
 }
 set libraries {}
