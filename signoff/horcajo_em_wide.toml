@@ -1,10 +1,10 @@
-include = ["signoff/horcajo_em_wide.limits.toml", "signoff/horcajo_em_common.toml"]
-# sources from make wide-source
-design = "build/wide/source/design.json"
+include = ["signoff/horcajo_em_wide.limits.toml", "signoff/horcajo_em_common.toml",
+           "signoff/horcajo_em_wide_$variant.toml"]
 
-# the flow's build folder, as make's BUILD, and the base's routed database that the wide revision replaces at the
-# chip
+# the revision (wide, or wide_eco with -D variant), the flow's build folder, as make's BUILD, and the routed
+# database that the revision is judged against
 [vars]
+variant = "wide"
 build = "build/wide"
 base = "build/horcajo_em"
 
@@ -12,8 +12,8 @@ base = "build/horcajo_em"
 name = "fakeram7_256x256"
 model = ["rtl/sim/fakeram7_256x256.sv"]
 
-# The base's routed database, which the [frozen] table starts from, places the 256 x 128 SRAM. Its views are
-# loaded only to read that database.
+# The base's routed database, which the wide revision's [frozen] table starts from, places the 256 x 128 SRAM. Its
+# views are loaded only to read that database.
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.sv"]
@@ -30,11 +30,3 @@ sdc = ["constraints/horcajo_em_shift.sdc"]
 synth = "$build/synth/horcajo_em.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
-
-# A drop-in for the base at the chip: the same ports, pin shapes and order, outline, and M8 and M9 straps, against
-# the base's routed database. Its SRAMs, rows and lower straps are its own.
-[frozen]
-start = "$base/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-layers = ["M8", "V8", "M9"]
-reason = "the wide revision replaces the base in the chip's floorplan, whose pins, bumps and straps stay where the base has them"
