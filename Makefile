@@ -23,10 +23,12 @@ ECO_SOURCE ?= build/eco/source
 # the wide-SRAM derivative: the base RTL with its memory changed by the patches of wide/, in a copy of its own
 WIDE_SOURCE ?= build/wide/source
 WIDE_PATCHES = $(sort $(wildcard wide/*.patch))
-DESIGN_JSON = $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(ECO_SOURCE)/design.json,$(if $(filter fast,$(REVISION)),design_fast.json,$(if $(filter wide,$(REVISION)),$(WIDE_SOURCE)/design.json,design.json)))
+# the metal-only ECO on the wide revision: the wide patches and then the eco revision's, in a copy of its own
+WIDE_ECO_SOURCE ?= build/wide_eco/source
+DESIGN_JSON = $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(ECO_SOURCE)/design.json,$(if $(filter fast,$(REVISION)),design_fast.json,$(if $(filter wide,$(REVISION)),$(WIDE_SOURCE)/design.json,$(if $(filter wide_eco,$(REVISION)),$(WIDE_ECO_SOURCE)/design.json,design.json))))
 RTL_FILES ?= $(shell if [ -f $(DESIGN_JSON) ]; then \
     python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON); \
-    elif [ -n "$(filter $(ECO_REVISIONS) wide,$(REVISION))" ]; then echo $(DESIGN_JSON)-is-missing; \
+    elif [ -n "$(filter $(ECO_REVISIONS) wide wide_eco,$(REVISION))" ]; then echo $(DESIGN_JSON)-is-missing; \
     else ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$$'; fi)
 
 LOGS := $(BUILD)/logs
@@ -50,7 +52,7 @@ endef
         clock_tree tree_repair global_route detail_route route_eco finish gds views route final_report \
         final_picture layout-picture signoff bench model ci check-stage check-floorplan check-pin-order check-floorplan-fault ci-flow equivalence versions clean
 
-synth: $(if $(filter wide,$(REVISION)),wide-source)
+synth: $(if $(filter wide,$(REVISION)),wide-source) $(if $(filter wide_eco,$(REVISION)),wide-eco-source)
 	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(BUILD)/synth/$(DESIGN).v,$(SYNTHESIS))
 
 floorplan: synth
@@ -104,7 +106,7 @@ route_eco: detail_route
 # The ECO revisions fill the database that their ECO stage leaves, the others the one of route_eco.
 ECO_BUILD ?= build/eco
 BASE_BUILD ?= build/$(DESIGN)
-FINISH_FROM := $(if $(filter $(ECO_REVISIONS),$(REVISION)),eco,route_eco)
+FINISH_FROM := $(if $(filter $(ECO_REVISIONS) wide_eco,$(REVISION)),eco,route_eco)
 
 finish: $(FINISH_FROM)
 	$(call stage,finish,$(STAMPS)/$(FINISH_FROM) $(LAYOUT_HOOKS) flow/finish.tcl,$(BUILD)/final.def,FINISH_FROM=$(FINISH_FROM) $(LAYOUT) flow/finish.tcl)
@@ -220,16 +222,18 @@ view-arcs-fault:
 	    > $(VIEW_ARCS_DIR)/planted.log 2>&1; then echo "view_arcs passed views with a planted arc"; exit 1; fi
 	@grep "result_valid\|^CHECK" $(VIEW_ARCS_DIR)/planted.log
 
-# the whole sign-off of the five revisions: the base, the ECO on the base's routed database, the low-power layout
+# the whole sign-off of the seven revisions: the base, the ECO on the base's routed database, the low-power layout
 # of the base RTL, which is judged against the base's pins, outline and straps, the same ECO on the low-power
 # layout's routed database, judged against that layout and, for the chip's views, against the base, and the fast
 # grade, a layout of the base RTL at 1093.75 MHz with limits of its own, judged against the base like lp, and the
 # wide revision, the base RTL with one 256 x 256 SRAM for each bank and spare cells, with limits of its own and
-# judged against the base's chip view
+# judged against the base's chip view, and the wide_eco revision, the ECO made on the wide revision's routed
+# database in metal only, judged against that layout and, for the chip's views, against the base
 LP_BUILD ?= build/lp
 LP_ECO_BUILD ?= build/lp_eco
 FAST_BUILD ?= build/fast
 WIDE_BUILD ?= build/wide
+WIDE_ECO_BUILD ?= build/wide_eco
 .PHONY: signoff-revision eco
 signoff:
 	@status=0; \
@@ -241,15 +245,19 @@ signoff:
 	    DROPIN_BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=fast BUILD=$(FAST_BUILD) BASE_BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=wide BUILD=$(WIDE_BUILD) BASE_BUILD=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff-revision REVISION=wide_eco BUILD=$(WIDE_ECO_BUILD) BASE_BUILD=$(WIDE_BUILD) \
+	    DROPIN_BUILD=$(BUILD) || status=1; \
 	grep -h "^revision " $(BUILD)/logs/verdict.txt $(ECO_BUILD)/logs/verdict.txt $(LP_BUILD)/logs/verdict.txt \
-	    $(LP_ECO_BUILD)/logs/verdict.txt $(FAST_BUILD)/logs/verdict.txt $(WIDE_BUILD)/logs/verdict.txt; \
+	    $(LP_ECO_BUILD)/logs/verdict.txt $(FAST_BUILD)/logs/verdict.txt $(WIDE_BUILD)/logs/verdict.txt \
+	    $(WIDE_ECO_BUILD)/logs/verdict.txt; \
 	exit $$status
 
 # one revision: layout to GDS and views, the sign-off command, then the project's own checks
 # SIGNOFF_ARGS may add --record, to renew runs/signoff.csv. The fast grade has a top configuration of its own, with
 # its own limits, and so has the wide revision; the other revisions are variants of the block's configuration.
 SIGNOFF_ARGS ?= --release
-SIGNOFF_CONFIG = $(if $(filter fast wide,$(REVISION)),signoff/$(DESIGN)_$(REVISION).toml,signoff/$(DESIGN).toml -D variant=$(REVISION))
+SIGNOFF_CONFIG = $(if $(filter fast,$(REVISION)),signoff/$(DESIGN)_$(REVISION).toml,$(if $(filter wide wide_eco,$(REVISION)),\
+    signoff/$(DESIGN)_wide.toml -D variant=$(REVISION),signoff/$(DESIGN).toml -D variant=$(REVISION)))
 signoff-revision: views
 	@status=0; own=pass; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D base=$(BASE_BUILD) -j $(SIGNOFF_CORES) \
@@ -266,6 +274,30 @@ signoff-revision: views
 # REVISION=lp_eco BUILD=$(LP_ECO_BUILD) BASE_BUILD=$(LP_BUILD) on the lp revision, which is made first.
 ECO_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*))
 ECO_START_REVISION = $(if $(filter lp_eco,$(REVISION)),lp,base)
+ifeq ($(REVISION),wide_eco)
+# The wide_eco revision: the same patch, from the wide revision's routed netlist, mapped onto the spare functions
+# against the taps' arrivals on that layout, assigned to the placed spares in passes that are each timed, and made
+# on that database in metal only. Run with REVISION=wide_eco BUILD=$(WIDE_ECO_BUILD) BASE_BUILD=$(WIDE_BUILD).
+eco:
+	@$(MAKE) --no-print-directory finish REVISION=wide BUILD=$(BASE_BUILD)
+	@$(MAKE) --no-print-directory synth REVISION=$(REVISION) BUILD=$(BUILD)
+	$(call stage,spare_patch,$(BASE_BUILD)/stamps/finish $(STAMPS)/synth flow/eco_diff.py scripts/spare_patch.py \
+	    flow/report_tap_times.tcl tools/spare_map.tcl flow/settings.tcl $(SDC_FILES) $(LAYOUT_HOOKS),\
+	    $(BUILD)/spare_map/spare_mapped.v,\
+	    { python3 flow/eco_diff.py $(BASE_BUILD)/final.v $(BUILD)/synth/$(DESIGN).v $(BUILD)/eco_patch.txt $(ECO_LIBERTY) && \
+	    mkdir -p $(BUILD)/spare_map && ECO_PATCH=$(BUILD)/eco_patch.txt PATCH_SDC=$(BUILD)/spare_map/patch.sdc \
+	        BASE_BUILD=$(BASE_BUILD) $(LAYOUT) flow/report_tap_times.tcl && \
+	    $(MAKE) --no-print-directory spare-map-one SPARE_PATCH=$(BUILD)/eco_patch.txt SPARE_DIR=$$(realpath $(BUILD)/spare_map); })
+	$(call stage,spare_assign,$(STAMPS)/spare_patch flow/spare_assign.py flow/spare_passes.sh flow/spare_eco.tcl \
+	    flow/report_spare_paths.tcl,$(BUILD)/spare_changes.txt,\
+	    BUILD_DIR=$(BUILD) BASE_BUILD=$(BASE_BUILD) LAYOUT="$(LAYOUT)" LIBERTY="$(ECO_LIBERTY)" PASSES=$(SPARE_PASSES) sh flow/spare_passes.sh)
+	@grep -h "^pass\|^spare_assign: refinement" $(LOGS)/spare_assign.log
+	$(call stage,eco,$(STAMPS)/spare_assign,$(BUILD)/eco.odb,\
+	    { SPARE_STAGE=eco SPARE_CHANGE_LIST=spare_changes.txt BASE_BUILD=$(BASE_BUILD) $(LAYOUT) flow/spare_eco.tcl && \
+	    SPARE_STAGE=eco SPARE_CHANGE_LIST=spare_changes.txt $(LAYOUT) flow/report_spare_paths.tcl \
+	        > $(BUILD)/reports/spare_paths.txt; })
+	@grep -h "^spare_eco\|^stage eco" $(LOGS)/eco.log; grep -h "^spare paths" $(BUILD)/reports/spare_paths.txt
+else
 eco:
 	@$(MAKE) --no-print-directory finish REVISION=$(ECO_START_REVISION) BUILD=$(BASE_BUILD)
 	@$(MAKE) --no-print-directory eco-source
@@ -275,6 +307,7 @@ eco:
 	    python3 flow/eco_diff.py $(BASE_BUILD)/final.v $(BUILD)/synth/$(DESIGN).v $(BUILD)/eco_patch.txt $(ECO_LIBERTY) && \
 	    BASE_BUILD=$(BASE_BUILD) $(LAYOUT) flow/eco.tcl)
 	@grep -h "^eco" $(LOGS)/eco.log | tail -12
+endif
 
 # testbench runs and the Murphi models
 bench:
@@ -312,6 +345,10 @@ eco-source:
 # alone, and the mapped module proved equal to the patch, outside make signoff. It reads the patches that the eco
 # and lp_eco builds leave.
 SPARE_PATCHES ?= $(ECO_BUILD)/eco_patch.txt $(LP_ECO_BUILD)/eco_patch.txt
+# The wide_eco mapping, timed against the taps, took 12 OR2x2 where the layout holds 9. Without OR2x2 it fits
+# every function of the spare list.
+SPARE_BARRED_wide_eco := OR2x2
+SPARE_PASSES ?= 4
 .PHONY: spare-map spare-map-one
 spare-map:
 	@for patch in $(SPARE_PATCHES); do \
@@ -323,14 +360,17 @@ spare-map:
 
 spare-map-one:
 	@python3 scripts/spare_patch.py $(SPARE_PATCH) $(SPARE_DIR)/patch.v $(ECO_LIBERTY) > $(SPARE_DIR)/taps.txt
-	@$(SPARE_MAP) > $(SPARE_DIR)/map.log 2>&1 || { tail -20 $(SPARE_DIR)/map.log; exit 1; }
+	@SPARE_BARRED="$(SPARE_BARRED_$(REVISION))" $(SPARE_MAP) > $(SPARE_DIR)/map.log 2>&1 || { tail -20 $(SPARE_DIR)/map.log; exit 1; }
 	@$(SPARE_EQUIVALENCE) > $(SPARE_DIR)/equivalence.txt 2>&1 || { tail -20 $(SPARE_DIR)/equivalence.txt; exit 1; }
 	@grep -m1 "EQUIVALENT" $(SPARE_DIR)/equivalence.txt
 	@cat $(SPARE_DIR)/spare_counts.txt
 
-.PHONY: wide-source
+.PHONY: wide-source wide-eco-source
 wide-source:
 	@$(MAKE) --no-print-directory eco-source ECO_PATCHES="$(WIDE_PATCHES)" ECO_SOURCE=$(WIDE_SOURCE)
+
+wide-eco-source:
+	@$(MAKE) --no-print-directory eco-source ECO_PATCHES="$(WIDE_PATCHES) $(ECO_PATCHES)" ECO_SOURCE=$(WIDE_ECO_SOURCE)
 
 # Bench runs that must fail, outside CI. Each makes its own copy of the sources under NEGATIVE with eco-source, a
 # configuration with the specification's limits that names the copy's design.json, and a sign-off run of design and
@@ -523,7 +563,7 @@ XCHECK = $(call own_check,$(OWN_CHECKS),xcheck.py) $(BUILD)/final.v
 SCAN_SHIFT = $(call own_check,$(OWN_CHECKS),scan_shift.py) $(BUILD)/final.v $(BUILD)/scan_chains.txt
 SLVT_SHARE = $(call own_check,$(OWN_CHECKS),slvt_share.py) $(BUILD)/final.v
 # the ECO revisions' outline is that of the database that they start from
-OUTLINE_BUILD = $(if $(filter $(ECO_REVISIONS),$(REVISION)),$(BASE_BUILD),$(BUILD))
+OUTLINE_BUILD = $(if $(filter $(ECO_REVISIONS) wide_eco,$(REVISION)),$(BASE_BUILD),$(BUILD))
 OUTLINE = $(call own_check,$(OWN_CHECKS),outline.py) $(OUTLINE_BUILD)/pdn.def
 GRID_FROZEN = $(call own_check,$(OWN_CHECKS),grid_frozen.py) $(BASE_BUILD)/final.def $(BUILD)/final.def
 FROZEN_EXCEPT = $(call own_check,$(OWN_CHECKS),frozen_except.py) signoff/$(DESIGN)_$(REVISION).toml \
@@ -538,14 +578,17 @@ POWER_IDLE_MAX_MW_lp := 1.16
 POWER_FULL_MAX_MW_fast := 10.75
 # The workload of the power check runs at the revision's clock, from its design file. The ECO revisions run the
 # base's bench, whose workload their patch leaves as it is.
-POWER_DESIGN_JSON = $(if $(filter fast,$(REVISION)),design_fast.json,$(if $(filter wide,$(REVISION)),$(DESIGN_JSON),design.json))
+POWER_DESIGN_JSON = $(if $(filter fast,$(REVISION)),design_fast.json,$(if $(filter wide wide_eco,$(REVISION)),$(DESIGN_JSON),design.json))
 IDLE_POWER = POWER_FULL_MAX_MW=$(POWER_FULL_MAX_MW_$(REVISION)) POWER_IDLE_MAX_MW=$(POWER_IDLE_MAX_MW_$(REVISION)) \
              DESIGN_FILE=$(POWER_DESIGN_JSON) $(call own_check,$(OWN_CHECKS),idle_power.py) $(BUILD)/final.v \
              $(BUILD)/views/$(DESIGN).spef
 HOLD_BUFFERS = HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_$(REVISION)) $(call own_check,$(OWN_CHECKS),hold_buffers.py) \
                $(BUILD)/final.odb
 HANDSHAKE_RULES = $(call own_check,$(OWN_CHECKS),handshake_rules.py) $(DESIGN_JSON)
-SPARES = SPARE_REPORT="$(SPARE_REPORT)" $(call own_check,$(OWN_CHECKS),spares.py) $(BUILD)/final.odb $(BUILD)/scan_chains.txt
+# the wide_eco revision's spares against its change list
+SPARE_CHANGES = $(if $(filter wide_eco,$(REVISION)),$(BUILD)/spare_changes.txt)
+SPARES = SPARE_REPORT="$(SPARE_REPORT)" $(call own_check,$(OWN_CHECKS),spares.py) $(BUILD)/final.odb $(BUILD)/scan_chains.txt \
+         $(SPARE_CHANGES)
 
 .PHONY: xcheck scan-shift slvt-share outline idle-power hold-buffers handshake-rules spare-cells own-checks check-faults \
     grid-frozen-fault frozen-except-fault spares-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault pending-check-fault
@@ -612,10 +655,10 @@ own-checks: views
 	$(call barred_check,$(IDLE_POWER),idle_power) \
 	$(call barred_check,$(HOLD_BUFFERS),hold_buffers) \
 	$(HANDSHAKE_RULES) || status=1; \
-	$(if $(filter eco lp lp_eco fast,$(REVISION)),$(GRID_FROZEN) || status=1;) \
+	$(if $(filter eco lp lp_eco fast wide_eco,$(REVISION)),$(GRID_FROZEN) || status=1;) \
 	$(if $(filter $(ECO_REVISIONS),$(REVISION)),$(FROZEN_EXCEPT) || status=1;) \
-	$(if $(filter lp lp_eco fast wide,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
-	$(if $(filter wide,$(REVISION)),$(SPARES) || status=1;) \
+	$(if $(filter lp lp_eco fast wide wide_eco,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
+	$(if $(filter wide wide_eco,$(REVISION)),$(SPARES) || status=1;) \
 	exit $$status
 
 # Each check must fail on a copy of the layout with a fault planted in it, and must fail, not pass, on a missing input.
@@ -652,13 +695,16 @@ hold-buffers-fault:
 	    $(FAULTS)/hold_planted.odb,hold_buffers.py)
 
 # The spare check of the wide revision must fail on a copy of its routed database with a spare removed, one freed,
-# one untied and a spare flip-flop behind a clock gate.
+# one untied and a spare flip-flop behind a clock gate, and after the metal-only change with a used spare tied again
+# and an unused one wired to a net of the change.
 spares-fault:
 	@mkdir -p $(FAULTS)
-	@PLANT_DIR=$(FAULTS) $(LAYOUT) tests/cases/plant_spares.tcl > $(FAULTS)/plant_spares.log 2>&1 || \
+	@PLANT_DIR=$(FAULTS) SPARE_CHANGES=$(SPARE_CHANGES) $(LAYOUT) tests/cases/plant_spares.tcl > $(FAULTS)/plant_spares.log 2>&1 || \
 	    { tail -20 $(FAULTS)/plant_spares.log; exit 1; }
 	$(call planted,spares,SPARE_REPORT="$(SPARE_REPORT)" $(call own_check,$(FAULTS),spares.py) $(FAULTS)/spares_planted.odb \
-	    $(BUILD)/scan_chains.txt,spares.py)
+	    $(BUILD)/scan_chains.txt $(SPARE_CHANGES),spares.py)
+	@$(if $(SPARE_CHANGES),grep -q "tied again" $(FAULTS)/plant_spares.log && grep -c "^spares: FAULT" $(FAULTS)/spares.log \
+	    | xargs echo "spares: faults found on the planted copy:",)
 
 # The handshake rules must fail on each copy of the RTL with one of the four handshake faults of tests/cases in it.
 HANDSHAKE_FAULTS := ack_without_request stale_ack_ignored request_late confirm_too_early
@@ -706,7 +752,7 @@ check-faults: views
 	$(call planted,idle_power,DESIGN_FILE=$(POWER_DESIGN_JSON) $(call own_check,$(FAULTS),idle_power.py) $(FAULTS)/counter_at_idle.v \
 	    $(BUILD)/views/$(DESIGN).spef,idle_power.py))
 	@$(MAKE) --no-print-directory hold-buffers-fault
-	$(if $(filter wide,$(REVISION)),@$(MAKE) --no-print-directory spares-fault)
+	$(if $(filter wide wide_eco,$(REVISION)),@$(MAKE) --no-print-directory spares-fault)
 	@echo "check-faults: every check failed on its planted fault and on a missing input"
 
 versions:

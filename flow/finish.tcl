@@ -1,5 +1,5 @@
 source flow/settings.tcl
-# the base fills route_eco's database, the eco revision that of its ECO stage
+# the base fills route_eco's database, the ECO revisions that of their ECO stage
 set from route_eco
 if {[info exists ::env(FINISH_FROM)]} {
     set from $::env(FINISH_FROM)
@@ -7,7 +7,10 @@ if {[info exists ::env(FINISH_FROM)]} {
 read_stage $from 0
 
 # fill, after routing
-filler_placement $fill_cells
+# The wide_eco revision keeps the fill of the database that its change was made on.
+if {!$wide_eco} {
+    filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
 check_routed $build/reports/finish_drc.rpt

@@ -5,7 +5,7 @@ import klayout.db as db
 
 # build and platform come from the command line (klayout -rd)
 design = "horcajo_em"
-sram_master = "fakeram7_256x256" if os.environ.get("REVISION") == "wide" else "fakeram_256x128"
+sram_master = "fakeram7_256x256" if os.environ.get("REVISION") in ("wide", "wide_eco") else "fakeram_256x128"
 
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))

@@ -3,7 +3,8 @@ set build $::env(BUILD_DIR)
 # The layout revision: base, eco (the ECO on the base's routed database, which takes the base's settings), lp,
 # the low-power layout of the base RTL, whose own settings are collected at the end of this file, lp_eco (the
 # same ECO on the lp revision's routed database, which takes the lp settings), or fast, the base RTL laid out for
-# the 1093.75 MHz grade, or wide, the derivative with one 256 x 256 SRAM for each bank and spare cells.
+# the 1093.75 MHz grade, or wide, the derivative with one 256 x 256 SRAM for each bank and spare cells, or wide_eco,
+# the victim-choice change made in metal only on the wide revision's routed database from its spare cells.
 set revision base
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
     set revision $::env(REVISION)
@@ -11,6 +12,7 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
 set lp [expr {$revision in {lp lp_eco}}]
 set fast [expr {$revision eq "fast"}]
 set wide [expr {$revision eq "wide"}]
+set wide_eco [expr {$revision eq "wide_eco"}]
 # The lp revision's measures that cost the relocation loop nothing, which the fast grade takes as well: hold padded
 # with the kit's delay cells, clock gates kept small and out of SLVT, and chains stitched again by leaf.
 set hold_delay_cells [expr {$lp || $fast}]
@@ -29,7 +31,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set sram_master fakeram_256x128
-if {$wide} {
+if {$wide || $wide_eco} {
     set sram_master fakeram7_256x256
 }
 set sram_lef $platform/lef/$sram_master.lef

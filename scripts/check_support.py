@@ -7,8 +7,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
-# the wide revision has one 256 x 256 SRAM for each bank
-SRAM_MODEL = ROOT / ("rtl/sim/fakeram7_256x256.sv" if os.environ.get("REVISION") == "wide" else "rtl/sim/fakeram_256x128.sv")
+# the wide revision and its metal-only ECO have one 256 x 256 SRAM for each bank
+SRAM_MODEL = ROOT / ("rtl/sim/fakeram7_256x256.sv" if os.environ.get("REVISION") in ("wide", "wide_eco")
+                     else "rtl/sim/fakeram_256x128.sv")
 THRESHOLD_FLAVOURS = ("L", "R", "SL")
 
 

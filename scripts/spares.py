@@ -12,10 +12,12 @@ CHECK_LINE = re.compile(r"^CHECK spares (PASS|FAIL) (.*)$", re.M)
 def check():
     database = need(sys.argv[1]).resolve()
     chains = need(sys.argv[2]).resolve()
+    changes = need(sys.argv[3]).resolve() if len(sys.argv) > 3 else None
     if database.suffix != ".odb":
         raise CheckError(f"{database} is not a database")
     log = work_folder("spares") / f"{database.stem}.log"
-    settings = dict(os.environ, SPARE_DATABASE=str(database), SPARE_CHAINS=str(chains), REVISION="wide")
+    settings = dict(os.environ, SPARE_DATABASE=str(database), SPARE_CHAINS=str(chains), REVISION="wide",
+                    SPARE_CHANGES=str(changes) if changes else "")
     command = [*shlex.split(environment("SPARE_REPORT")), "scripts/spares.tcl"]
     try:
         result = subprocess.run(command, cwd=ROOT, env=settings, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,

@@ -17,6 +17,36 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# the change list of a metal-only ECO: the spares that it uses and every pin that it moved
+set used {}
+set listed {}
+if {[info exists ::env(SPARE_CHANGES)] && $::env(SPARE_CHANGES) ne ""} {
+    set channel [open $::env(SPARE_CHANGES)]
+    foreach line [split [read $channel] \n] {
+        switch [lindex $line 0] {
+            use { dict set used [lindex $line 1] [lindex $line 2] }
+            pin { dict set listed [list [lindex $line 1] [lindex $line 2]] [lindex $line 3] }
+        }
+    }
+    close $channel
+    if {![dict size $used] || ![dict size $listed]} { fault "the change list $::env(SPARE_CHANGES) names no spare or no pin" }
+}
+proc plain {name} { string map {\\ {}} $name }
+dict for {key net_name} $listed {
+    lassign $key name pin
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $name] }
+    if {$inst eq "NULL"} {
+        fault "$name of the change list is not in the layout"
+        continue
+    }
+    set iterm [$inst findITerm $pin]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [plain [$net getName]] ne [plain $net_name]} {
+        fault "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], the change list gives $net_name"
+    }
+}
+
 # every spare by master
 set found [dict create]
 set spares {}
@@ -53,6 +83,8 @@ proc gated {iterm} {
 
 # each spare: held, placed, inputs tied, outputs open; flip-flops on an ungated leaf of clk and in a chain
 set flops 0
+set used_found 0
+set idle_ties 0
 foreach inst $spares {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -60,11 +92,25 @@ foreach inst $spares {
     if {![$inst isPlaced]} { fault "$name is not placed" }
     if {$master eq $spare_tie} {
         set net [[$inst findITerm L] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] < 2} { fault "$name ties nothing" }
+        # A change may take every spare off a tie cell.
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+            if {[dict size $used]} { incr idle_ties } else { fault "$name ties nothing" }
+        }
         continue
     }
     set flop [string match SDF* $master]
+    if {[dict exists $used $name]} {
+        # a used spare: every signal pin that the change wires is listed, and was checked above
+        incr used_found
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            if {$flop && $pin in {CLK SE SI QN}} continue
+            if {![dict exists $listed [list $name $pin]]} { fault "used spare $name/$pin is not in the change list" }
+        }
+    }
     foreach iterm [$inst getITerms] {
+        if {[dict exists $used $name]} break
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
         if {[$iterm isInputSignal]} {
@@ -94,10 +140,16 @@ foreach inst $spares {
         puts "spares: $name on leaf [[$leaf getInst] getName], chain [dict get $chained $name]"
     }
 }
-puts "spares: [llength $spares] cells, $flops flip-flops"
+puts "spares: [llength $spares] cells, $flops flip-flops, $used_found used, $idle_ties tie cells left with no load"
+if {$used_found != [dict size $used]} { fault "the change list uses [dict size $used] spares, the layout holds $used_found of them" }
 
 if {[llength $faults]} {
     puts "CHECK spares FAIL [llength $faults] faults, first: [lindex $faults 0]"
 } else {
-    puts "CHECK spares PASS [llength $spares] spare cells held, tied and placed, $flops flip-flops on ungated leaves of clk and in the chains"
+    if {[dict size $used]} {
+        set ties [dict get $found $spare_tie]
+        puts "CHECK spares PASS [llength $spares] spare cells held and placed: $used_found wired as the change list gives, [expr {[llength $spares] - $used_found - $ties}] still tied and open, $ties tie cells ($idle_ties left with no load), $flops flip-flops on ungated leaves of clk and in the chains"
+    } else {
+        puts "CHECK spares PASS [llength $spares] spare cells held, tied and placed, $flops flip-flops on ungated leaves of clk and in the chains"
+    }
 }

@@ -36,4 +36,34 @@ $flop setDoNotTouch 0
 [$flop findITerm CLK] connect $gated_clock
 puts "plant_spares: removed [lindex $gates 0], freed [lindex $gates 1], untied [lindex $gates 2]/A1, [$flop getName] behind a gate"
 
+# After a metal-only change, two more: a used spare with an input put back on a tie net, and an unused spare with
+# an input taken onto a net of the change.
+if {[info exists ::env(SPARE_CHANGES)] && $::env(SPARE_CHANGES) ne ""} {
+    set used {}
+    set channel [open $::env(SPARE_CHANGES)]
+    foreach line [split [read $channel] \n] {
+        if {[lindex $line 0] eq "use" && [lindex $line 2] eq "logic"} { lappend used [lindex $line 1] }
+    }
+    close $channel
+    set used [lsort [lmap name $used { expr {$name in $gates ? [continue] : $name} }]]
+    set unused [lsort [lmap inst [$block getInsts] {
+        set name [$inst getName]
+        expr {[string match spare_*_INVx1_* $name] && $name ni $used ? $name : [continue]}
+    }]]
+    if {![llength $used] || ![llength $unused]} { error "no used or no unused spare to plant" }
+    set retied [$block findInst [lindex $used 0]]
+    set wired [$block findInst [lindex $unused 0]]
+    set tie_net [[[lindex [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq $spare_tie ? $inst : [continue]}
+    }] 0] findITerm L] getNet]
+    set input [lindex [lmap iterm [$retied getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    set signal [$input getNet]
+    foreach inst [list $retied $wired] { $inst setDoNotTouch 0 }
+    $input disconnect
+    $input connect $tie_net
+    [$wired findITerm A] disconnect
+    [$wired findITerm A] connect $signal
+    puts "plant_spares: [$retied getName]/[[$input getMTerm] getName] tied again, [$wired getName]/A on [$signal getName]"
+}
+
 write_db $::env(PLANT_DIR)/spares_planted.odb
