@@ -46,9 +46,18 @@ wide_bench() {
     make handshake-rules REVISION=wide BUILD=build/wide THREADS=$THREADS
 }
 
+# the wide_eco revision's bench and handshake rules: the eco revision's bench on the wide RTL with the eco patches
+wide_eco_bench() {
+    make wide-eco-source || return 1
+    config=signoff/horcajo_em_wide.toml signoff_step build/ci/signoff_wide_eco_bench.out -D variant=wide_eco \
+        --only lock,design,bench --out build/signoff_ci_wide_eco -j $THREADS || return 1
+    make handshake-rules REVISION=wide_eco BUILD=build/wide_eco THREADS=$THREADS
+}
+
 step signoff_function signoff_step build/ci/signoff_function.out --only lock,design,bench,mutants,coverage --out build/signoff_ci -j $THREADS
 step signoff_eco_bench eco_bench
 step signoff_wide_bench wide_bench
+step signoff_wide_eco_bench wide_eco_bench
 step handshake_rules make handshake-rules handshake-rules-fault pending-check-fault THREADS=$THREADS
 step flow make ci-flow THREADS=$THREADS
 step floorplan_fault make check-floorplan-fault THREADS=$THREADS
