@@ -903,3 +903,89 @@ Targets
 The wide revision's limits are the base's, with each SRAM taken as 12 mW for static IR drop and the base's outline as a goal. Every other target stays: setup at SS, TT and FF with 5% OCV and 30 ps in both modes, hold at SS and FF with 8 ps, port budgets and port skew, the relocation step in one cycle, key to result in at most 6 cycles, 47% starting utilization, SLVT at most 28% of cells, M1 to M7 for signal, DRC and LVS, antennas, full scan with every chain shifted, clock gating, idle standard-cell power at most 15% of full load and no control output unknown after reset. The lookup rate is at least 893 Mpps. The own checks are slvt_share, outline, idle_power, scan_shift through the chains with the spare flip-flops, xcheck, hold_buffers, handshake_rules, view_dropin against the base's views and spares. The grid check grid_frozen does not apply, because the SRAMs, rows and lower straps move. The chip view is held by the sign-off configuration's [frozen] table against the base's final.def (ports, pins, pin order, outline, M8, V8 and M9).
 
 The first layout of this plan met every target: setup +131.4 ps, the relocation loop +144.5 ps and hold +0.6 ps at sign-off, a drop of 1.89%, 4.9% SLVT cells, and 1.14 mW idle against 9.04 mW at full load. The paths through the tapped registers keep at least +179.7 ps by the flow's extraction (runs/ record 15).
+
+Metal-only ECO on the wide revision
+-----------------------------------
+
+The wide_eco revision is the eco revision's victim choice (section "Victim choice in the eco revision") made on the wide revision's routed database after its base-layer masks, from the spare cells that the wide layout placed (section "Wide-SRAM derivative"). Every cell and filler keeps its master, place and orientation, and the clock tree, pins, outline and the M8, V8 and M9 grid are frozen, so only metal and via shapes change. Nothing is placed, legalized, resized, swapped, buffered by repair or removed. The RTL is the eco revision's with the wide memory, one copy of ``rtl/``, ``tb/`` and ``design.json`` with the patches of ``wide/`` and then those of ``eco/`` applied (``make wide-eco-source``), and the limits are the wide revision's.
+
+Patch and mapping
+~~~~~~~~~~~~~~~~~
+
+The patch is found as for the eco revision: ``flow/eco_diff.py`` simulates the routed wide netlist and a synthesis of the wide_eco sources on the same random patterns and matches nets by value. On the wide layout it adds 113 gates and the twelve pointer flip-flops, rewires the data inputs of the twelve slot-select bits and the two victim_slot bits, and reads 29 nets of the wide netlist: the outputs of flight_valid, victim_slot and the read window's slot register, and 24 gate outputs of the engine's step, eviction and reset decode. The counter's two flip-flops are the registers that the patch drops. The spare flip-flops, which synthesis does not have, are left out of the patch.
+
+The patch is then mapped onto the spare functions alone: synthesis of the patch as a module with every cell barred but the LVT cells of the spare list, and equivalence of the mapped module with the patch. A mapping for area, as the spare sizing made it, put the late taps at the head of cones seven gates deep. The select's load conditions arrive at 775 to 877 ps after the clock edge at SS on the wide layout, and the slot selects and victim_slot require their data at 1,186 to 1,218 ps, so that logic has about 310 ps after the latest tap. The mapping is therefore timed: each tap's arrival on the wide layout, less the engine's clock arrival of 223 ps, is an input delay, and each rewired register's required time an output delay (``flow/report_tap_times.tcl``). The timed mapping took 12 OR2x2 where the layout holds 9, so OR2x2 is barred, and the mapping then fits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Mapped patch
+     - Held by the layout
+   * - INVx1
+     - 26
+     - 59
+   * - AND2x2
+     - 24
+     - 38
+   * - OR2x2
+     - 0
+     - 9
+   * - NOR2x1
+     - 10
+     - 21
+   * - NAND2x1
+     - 6
+     - 9
+   * - AO21x1
+     - 10
+     - 24
+   * - AO32x1
+     - 34
+     - 45
+   * - AO221x1
+     - 5
+     - 24
+   * - XOR2x2
+     - 10
+     - 15
+   * - SDFHx1
+     - 12
+     - 18
+   * - BUFx2, one for each tap
+     - 29
+     - 47
+
+The assignment stops when a function needs more cells than the layout holds. A copy of the victim_slot logic for the victim-choice group, which would spare it the trip out to each way's group, needs 11 NAND2x1 and 19 XOR2x2 and does not fit.
+
+Assignment
+~~~~~~~~~~
+
+``flow/spare_assign.py`` gives each mapped cell one placed spare. Way w's two pointer flip-flops take two of the three spare flip-flops of way w's group. A gate whose cone reaches the pointers and slot select of one way alone belongs to that way's group, and every other gate, the logic shared by the ways and all that reaches victim_slot, to the victim-choice group. A gate takes the free spare of its function in its group nearest to the pins that it connects, or, where the group has none left, the nearest in the nearest group that has one. Each tap's buffer is the free BUFx2 nearest to a pin of the tapped net. The victim-choice group holds one seventh of each function, three AO221x1, seven BUFx2 and no flip-flop, while 75 of the 125 gates belong to it, so most of those borrow from the groups of ways 0 and 1, 47 to 65 um away, and a path can cross between groups several times.
+
+The assignment is therefore refined by place. A gate moves to a free spare of its function, or trades spares with a gate of the same function, while that shortens the patch's wires, counted as each net's half-perimeter times its weight, and a tap buffer counts its distance to the nearest pin of the tapped net. The assignment runs in four passes. Each pass is made on a copy of the wide database and routed and timed by the flow, and the next pass weights each net by the slacks of all trials so far, one more for each 15 ps below 150 ps. The pass with the best setup slack through the changed nets is kept. The dry run of each pass (``reports/spare_dry_run.txt``) gives the cells used and left of each function in each group and each changed net's half-perimeter before routing.
+
+Taps
+~~~~
+
+Each tapped net gets a spare BUFx2, whose input is the net's only new load. The buffer drives the patch's loads of that net, so no existing driver sees more than one small input and about the wire to the buffer. The taps are the patch's own, as it matches them by value, and every path through each tapped net is timed with its buffer in place in each trial. Two tapped registers are part of the victim choice (victim_slot and flight_valid), and none lies in the relocation loop. The old select logic that the patch still reads, such as the per-way gating of the slot selects, stays as it is.
+
+Dead logic
+~~~~~~~~~~
+
+The counter's two flip-flops and the 26 gates that only they and the old selects used drive nothing once the selects are rewired, and stay placed. The counter was the only input of that cone that changes while the engine is idle. Its flip-flops' data inputs are tied to the nearest spare tie-low cell, so the counter holds 0 after the first clock edge and the cone holds still at idle. The cone's other inputs come from the engine's step logic and are left on their nets, which then keep their loads and wires. The flip-flops stay in their scan chains, so the chains and the chain list keep their order and lengths.
+
+Scan and clock
+~~~~~~~~~~~~~~
+
+The spare flip-flops were clocked from ungated leaves of clk and stitched into the chains when the wide revision was laid out. The change rewires only their data inputs and loads their outputs, so the chains, the chain list and the clock tree stay as they are. The spare check shows every used spare wired as the change list gives and every other spare still tied, dont_touch and open, and every spare flip-flop on an ungated leaf of clk and in its chain.
+
+Timing
+~~~~~~
+
+The new logic runs register to register: from the pointers and the engine's registers to the slot selects and victim_slot, as in the eco revision, so the relocation loop gains no gate. Its paths run between groups up to 120 um apart, and each spare is x1 or x2, so a gate that drives a wire from one group to another takes 60 to 120 ps at SS, against 20 to 50 ps inside a group. The pointer's increment path, from a pointer through the increment and the choice back to the same pointer, stays within one group on one leaf. Its hold rests on the flip-flop's own clock-to-output delay, and the eight spare delay cells are held back for hold. No routed repair runs on this revision. A path that misses gets its cause found, and its assignment or its route changes.
+
+Frozen layers and masks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration runs wide_eco as a variant of the wide revision's (``signoff/horcajo_em_wide_wide_eco.toml``). Its [frozen] table starts from the wide revision's final.def and keeps the ports, pins, pin order, outline, clock tree and base layers, with M8, V8 and M9 as frozen layers and no exception, and the goal cells_changed holds cells added, removed, moved and resized at 0. The power grid below M8 (the follow-pin rails on M1 and M2, the M5 straps and the via stacks to M8) lies on layers that the change routes on, so the own check grid_frozen compares every supply wire and SRAM against the wide revision's final.def. The chip view is the base's, held by view_dropin against the base's views. The change is expected to alter only the signal layers M2 to M7 and the vias V1 to V6, with M1 only where the router adds pin access. The mask list, written by ``scripts/mask_list.py`` from the wide and wide_eco GDS, gives the layers that differ and their changed shapes for the chip team.
