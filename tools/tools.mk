@@ -40,6 +40,11 @@ SPARE_EQUIVALENCE = cd $(dir $(SPARE_DIR)) && eqcheck $(notdir $(SPARE_DIR))/pat
                     --top spare_patch $(addprefix --lib ,$(ECO_LIBERTY)) --paired --clock clk --threads $(THREADS) \
                     --report $(notdir $(SPARE_DIR))/equivalence.json
 
+# the patch as assigned to the spares, with its repeaters, against the patch, in the same way
+SPARE_ASSIGNED_EQUIVALENCE = cd $(dir $(SPARE_DIR)) && eqcheck $(notdir $(SPARE_DIR))/patch.v \
+                             $(notdir $(SPARE_DIR))/spare_assigned.v --top spare_patch $(addprefix --lib ,$(ECO_LIBERTY)) \
+                             --paired --clock clk --threads $(THREADS) --report $(notdir $(SPARE_DIR))/assigned_equivalence.json
+
 # timing views against the routed block: laypnr, on an OpenROAD-Tcl script, one session a corner and side
 VIEW_ARCS = BUILD_DIR=$(BUILD) laypnr -exit -no_init -threads $(THREADS)
 
