@@ -133,6 +133,35 @@ spare-taps: finish
 	@$(LAYOUT) flow/report_spare_taps.tcl > $(LOGS)/spare_taps.log 2>&1 || { tail -20 $(LOGS)/spare_taps.log; exit 1; }
 	@grep -h "^spare tap" $(LOGS)/spare_taps.log
 
+# The masks that the wide_eco revision changes against the wide revision's layout, a hand-off view, which the
+# metal-only change must keep to M1 to M7 and V1 to V7.
+MASK_BEFORE ?= $(WIDE_BUILD)/final.gds
+MASK_LIST = klayout -zz -rd platform=$(FLOW_HOME)/platforms/asap7 -rd before=$(MASK_BEFORE) -r scripts/mask_list.py
+MASK_FAULTS = $(FAULTS)/mask_list
+
+.PHONY: mask-list mask-list-fault
+mask-list: gds
+	@mkdir -p $(BUILD)/views
+	@$(MASK_LIST) -rd after=$(BUILD)/final.gds -rd output=$(BUILD)/views/$(DESIGN)_masks.txt > $(LOGS)/mask_list.log 2>&1; \
+	    status=$$?; cat $(BUILD)/views/$(DESIGN)_masks.txt; exit $$status
+
+# The list must fail on a copy with one logic cell shifted by one site and name its base layers, pass on a copy
+# with one M3 wire moved by one track, and fail, not pass, on a missing GDS.
+mask-list-fault:
+	@mkdir -p $(MASK_FAULTS)
+	@python3 tests/cases/plant_mask_fault.py $(MASK_BEFORE) $(MASK_FAULTS)
+	@if $(MASK_LIST) -rd after=$(MASK_FAULTS)/base.gds -rd output=$(MASK_FAULTS)/base.txt > $(MASK_FAULTS)/base.log 2>&1 || \
+	    ! grep -q "^result: FAIL, layers outside the allowed set differ: .*Active drawing" $(MASK_FAULTS)/base.txt; then \
+	    cat $(MASK_FAULTS)/base.log; echo "mask-list-fault: the shifted cell's base layers were not reported"; exit 1; fi
+	@if ! $(MASK_LIST) -rd after=$(MASK_FAULTS)/metal.gds -rd output=$(MASK_FAULTS)/metal.txt > $(MASK_FAULTS)/metal.log 2>&1 || \
+	    ! grep -q "^M3 drawing " $(MASK_FAULTS)/metal.txt; then \
+	    cat $(MASK_FAULTS)/metal.log; echo "mask-list-fault: the moved M3 wire was not listed, or failed"; exit 1; fi
+	@if $(MASK_LIST) -rd after=$(MASK_FAULTS)/missing.gds -rd output=$(MASK_FAULTS)/missing.txt > $(MASK_FAULTS)/missing.log 2>&1 || \
+	    ! grep -q "^result: ERROR" $(MASK_FAULTS)/missing.txt; then \
+	    cat $(MASK_FAULTS)/missing.log; echo "mask-list-fault: a missing GDS did not fail"; exit 1; fi
+	@grep "^result" $(MASK_FAULTS)/base.txt | cut -c1-120
+	@echo "mask-list-fault: the list failed on the shifted cell and a missing GDS, and passed the moved M3 wire"
+
 # paths that the core period binds (counters, ports) and the clock arrival at the main registers, outside make
 # signoff
 .PHONY: grade-paths
@@ -153,11 +182,14 @@ layout-picture: detail_route
 	BUILD_DIR=$(BUILD) PICTURE_STAGE=detail_route PICTURE_WIDTH=360 PICTURE_WIRES=1 PICTURE_FILE=$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
-# the wide revision's spare cells over the whole die, committed for its record
+# the wide revision's spare cells over the whole die, committed for its record, and for wide_eco the used and
+# unused spares apart, and the layout with the nets of the change drawn
 .PHONY: spare-picture
-spare-picture: detail_route
-	BUILD_DIR=$(BUILD) PICTURE_FILE=runs/$(REVISION)_spares.png QT_QPA_PLATFORM=offscreen \
+spare-picture: $(if $(filter wide_eco,$(REVISION)),eco,detail_route)
+	BUILD_DIR=$(BUILD) PICTURE_FILE=runs/$(REVISION)_spares.png SPARE_CHANGES=$(SPARE_CHANGES) QT_QPA_PLATFORM=offscreen \
 	    timeout 300 openroad -gui -no_init flow/picture_spares.tcl > $(LOGS)/spare_picture.log 2>&1
+	$(if $(SPARE_CHANGES),BUILD_DIR=$(BUILD) PICTURE_FILE=runs/$(REVISION)_layout.png SPARE_CHANGES=$(SPARE_CHANGES) PICTURE_NETS=1 \
+	    QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_init flow/picture_spares.tcl > $(LOGS)/layout_picture.log 2>&1)
 
 # the ECO's cells around the victim choice, committed for an ECO revision's record
 .PHONY: eco-picture
@@ -166,7 +198,7 @@ eco-picture: eco
 	    timeout 300 openroad -gui -no_init flow/picture_eco.tcl > $(LOGS)/eco_picture.log 2>&1
 
 # hand-off views: each corner's timing view in a session of its own
-views: gds timing_view_slow timing_view_typical timing_view_fast
+views: gds timing_view_slow timing_view_typical timing_view_fast $(if $(filter wide_eco,$(REVISION)),mask-list)
 	$(call stage,views,$(STAMPS)/finish flow/views.tcl,$(BUILD)/views/$(DESIGN).spef,$(LAYOUT) flow/views.tcl)
 	@cp $(BUILD)/final.gds $(BUILD)/views/$(DESIGN).gds
 	@cp $(BUILD)/scan_chains.txt $(BUILD)/views/$(DESIGN)_scan_chains.txt
@@ -290,8 +322,10 @@ eco:
 	    $(MAKE) --no-print-directory spare-map-one SPARE_PATCH=$(BUILD)/eco_patch.txt SPARE_DIR=$$(realpath $(BUILD)/spare_map); })
 	$(call stage,spare_assign,$(STAMPS)/spare_patch flow/spare_assign.py flow/spare_passes.sh flow/spare_eco.tcl \
 	    flow/report_spare_paths.tcl,$(BUILD)/spare_changes.txt,\
-	    BUILD_DIR=$(BUILD) BASE_BUILD=$(BASE_BUILD) LAYOUT="$(LAYOUT)" LIBERTY="$(ECO_LIBERTY)" PASSES=$(SPARE_PASSES) sh flow/spare_passes.sh)
-	@grep -h "^pass\|^spare_assign: refinement" $(LOGS)/spare_assign.log
+	    { BUILD_DIR=$(BUILD) BASE_BUILD=$(BASE_BUILD) LAYOUT="$(LAYOUT)" LIBERTY="$(ECO_LIBERTY)" PASSES=$(SPARE_PASSES) \
+	        SLEW_TARGET=$(SPARE_SLEW_TARGET) sh flow/spare_passes.sh && \
+	    $(MAKE) --no-print-directory spare-assigned-one SPARE_DIR=$$(realpath $(BUILD)/spare_map); })
+	@grep -h "^pass\|^spare assignment" $(LOGS)/spare_assign.log
 	$(call stage,eco,$(STAMPS)/spare_assign,$(BUILD)/eco.odb,\
 	    { SPARE_STAGE=eco SPARE_CHANGE_LIST=spare_changes.txt BASE_BUILD=$(BASE_BUILD) $(LAYOUT) flow/spare_eco.tcl && \
 	    SPARE_STAGE=eco SPARE_CHANGE_LIST=spare_changes.txt $(LAYOUT) flow/report_spare_paths.tcl \
@@ -348,7 +382,9 @@ SPARE_PATCHES ?= $(ECO_BUILD)/eco_patch.txt $(LP_ECO_BUILD)/eco_patch.txt
 # The wide_eco mapping, timed against the taps, took 12 OR2x2 where the layout holds 9. Without OR2x2 it fits
 # every function of the spare list.
 SPARE_BARRED_wide_eco := OR2x2
-SPARE_PASSES ?= 4
+SPARE_PASSES ?= 6
+# Sign-off limits slew to 320 ps at SS; its extraction read slews some 10% above the flow's.
+SPARE_SLEW_TARGET ?= 290
 .PHONY: spare-map spare-map-one
 spare-map:
 	@for patch in $(SPARE_PATCHES); do \
@@ -364,6 +400,13 @@ spare-map-one:
 	@$(SPARE_EQUIVALENCE) > $(SPARE_DIR)/equivalence.txt 2>&1 || { tail -20 $(SPARE_DIR)/equivalence.txt; exit 1; }
 	@grep -m1 "EQUIVALENT" $(SPARE_DIR)/equivalence.txt
 	@cat $(SPARE_DIR)/spare_counts.txt
+
+# the assigned patch, with its repeaters, proved equal to the patch
+.PHONY: spare-assigned-one
+spare-assigned-one:
+	@$(SPARE_ASSIGNED_EQUIVALENCE) > $(SPARE_DIR)/assigned_equivalence.txt 2>&1 || \
+	    { tail -20 $(SPARE_DIR)/assigned_equivalence.txt; exit 1; }
+	@grep -m1 "EQUIVALENT" $(SPARE_DIR)/assigned_equivalence.txt | sed "s/^/spare assignment: /"
 
 .PHONY: wide-source wide-eco-source
 wide-source:
@@ -585,13 +628,15 @@ IDLE_POWER = POWER_FULL_MAX_MW=$(POWER_FULL_MAX_MW_$(REVISION)) POWER_IDLE_MAX_M
 HOLD_BUFFERS = HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_$(REVISION)) $(call own_check,$(OWN_CHECKS),hold_buffers.py) \
                $(BUILD)/final.odb
 HANDSHAKE_RULES = $(call own_check,$(OWN_CHECKS),handshake_rules.py) $(DESIGN_JSON)
-# the wide_eco revision's spares against its change list
+# the wide_eco revision's wires against the wide revision's, and its spares against its change list
+ROUTE_CHANGES = $(call own_check,$(OWN_CHECKS),route_changes.py) $(BASE_BUILD)/final.def $(BUILD)/final.def \
+                $(BUILD)/spare_changes.txt
 SPARE_CHANGES = $(if $(filter wide_eco,$(REVISION)),$(BUILD)/spare_changes.txt)
 SPARES = SPARE_REPORT="$(SPARE_REPORT)" $(call own_check,$(OWN_CHECKS),spares.py) $(BUILD)/final.odb $(BUILD)/scan_chains.txt \
          $(SPARE_CHANGES)
 
 .PHONY: xcheck scan-shift slvt-share outline idle-power hold-buffers handshake-rules spare-cells own-checks check-faults \
-    grid-frozen-fault frozen-except-fault spares-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault pending-check-fault
+    grid-frozen-fault frozen-except-fault spares-fault route-changes-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault pending-check-fault
 
 xcheck: finish
 	@$(XCHECK)
@@ -659,6 +704,7 @@ own-checks: views
 	$(if $(filter $(ECO_REVISIONS),$(REVISION)),$(FROZEN_EXCEPT) || status=1;) \
 	$(if $(filter lp lp_eco fast wide wide_eco,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
 	$(if $(filter wide wide_eco,$(REVISION)),$(SPARES) || status=1;) \
+	$(if $(filter wide_eco,$(REVISION)),$(ROUTE_CHANGES) || status=1;) \
 	exit $$status
 
 # Each check must fail on a copy of the layout with a fault planted in it, and must fail, not pass, on a missing input.
@@ -676,6 +722,13 @@ grid-frozen-fault:
 	@mkdir -p $(FAULTS)
 	@python3 tests/cases/plant_grid_fault.py $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def
 	$(call planted,grid_frozen,$(call own_check,$(FAULTS),grid_frozen.py) $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def,grid_frozen.py)
+
+# The wire check of the wide_eco revision must fail on a copy of its routed layout with a clock wire moved.
+route-changes-fault:
+	@mkdir -p $(FAULTS)
+	@python3 tests/cases/plant_route_fault.py $(BUILD)/final.def $(FAULTS)/route_changed.def
+	$(call planted,route_changes,$(call own_check,$(FAULTS),route_changes.py) $(BASE_BUILD)/final.def \
+	    $(FAULTS)/route_changed.def $(BUILD)/spare_changes.txt,route_changes.py)
 
 # The exceptions check of an ECO revision must fail on a copy of its configuration that excepts a cell which the
 # ECO did not remove, as a name left from another revision's database would be.
@@ -740,7 +793,7 @@ pending-check-fault:
 
 check-faults: views
 	@mkdir -p $(FAULTS)
-	@python3 tests/cases/plant_faults.py $(BUILD) $(FAULTS) $(OUTLINE_BUILD)
+	@python3 tests/cases/plant_faults.py $(BUILD) $(FAULTS) $(OUTLINE_BUILD) $(if $(filter wide_eco,$(REVISION)),$(BASE_BUILD)/final.v)
 	$(call planted,xcheck,$(call own_check,$(FAULTS),xcheck.py) $(FAULTS)/lost_reset.v,xcheck.py)
 	$(call planted,scan_shift,$(call own_check,$(FAULTS),scan_shift.py) $(FAULTS)/broken_chain.v \
 	    $(BUILD)/scan_chains.txt,scan_shift.py)
@@ -753,6 +806,7 @@ check-faults: views
 	    $(BUILD)/views/$(DESIGN).spef,idle_power.py))
 	@$(MAKE) --no-print-directory hold-buffers-fault
 	$(if $(filter wide wide_eco,$(REVISION)),@$(MAKE) --no-print-directory spares-fault)
+	$(if $(filter wide_eco,$(REVISION)),@$(MAKE) --no-print-directory grid-frozen-fault route-changes-fault mask-list-fault)
 	@echo "check-faults: every check failed on its planted fault and on a missing input"
 
 versions:

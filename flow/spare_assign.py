@@ -9,6 +9,7 @@ flow/spare_eco.tcl applies and the spare check reads, REPORT the dry run: cells 
 in each group, the cells borrowed from another group, and the length of each changed net before routing.
 """
 
+import math
 import os
 import re
 import sys
@@ -81,8 +82,8 @@ def read_patch(path):
     return taps, rewires, dropped
 
 
-def write_split(path, ports, cells):
-    """The mapped patch with the victim slot's copy, as a module like the mapped one, for equivalence."""
+def write_netlist(path, ports, cells):
+    """The mapped patch as assigned, with its copies and repeaters, as a module like the mapped one."""
     wires = sorted({net for cell in cells.values() for net in cell["pins"].values()} - set(ports))
     escaped = lambda name: name if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name) else f"\\{name} "
     text = [f"module spare_patch({', '.join(escaped(p) for p in ports)});"]
@@ -110,7 +111,7 @@ def main():
     start_netlist, start_def, patch_path, mapped_path, changes_path, report_path = sys.argv[1:7]
     directions = read_pins(sys.argv[7:])
     split_victim = os.environ.get("SPARE_SPLIT") == "victim"
-    split_netlist = os.environ.get("SPARE_SPLIT_NETLIST")
+    assigned_netlist = os.environ.get("SPARE_NETLIST")
     weights_file = os.environ.get("SPARE_WEIGHTS")
 
     start_port_names, start = read_netlist(start_netlist)
@@ -244,8 +245,6 @@ def main():
             else:
                 loads.setdefault(net, []).append((name, pin))
     reach.clear()
-    if split_netlist:
-        write_split(split_netlist, mapped_ports, mapped)
 
     home = {}
     for name in logic:
@@ -346,11 +345,13 @@ def main():
     # With the slack of each changed net from the trials of earlier passes, a net's weight grows by one for each
     # 15 ps that its worst slack falls short of 150 ps, so that nets near the limit keep their length as well.
     slacks = {}
+    slews = {}
     for path in weights_file.split() if weights_file else []:
         for line in Path(path).read_text().splitlines():
             if line and not line.startswith("#"):
-                net, slack = line.split()
+                net, slack, slew = line.split()
                 slacks[net] = min(float(slack), slacks.get(net, float("inf")))
+                slews[net] = max(float(slew), slews.get(net, 0.0))
 
     def trial_name(net):
         if net in inputs:
@@ -360,12 +361,18 @@ def main():
         name = re.sub(r"[^A-Za-z0-9_]", "_", net)
         return name if name.startswith("eco_") else f"eco_{name}"
 
+    # A net's slew above 250 ps at SS adds one for each 10 ps.
     weights = {}
     for net in set(inputs) | {n for cell in mapped.values() for n in cell["pins"].values()} - {"clk"}:
-        slack = slacks.get(trial_name(net))
-        if slack is None and net in inputs:
-            slack = slacks.get(net)
-        weights[net] = 1.0 + max(0.0, 150.0 - slack) / 15.0 if slack is not None else 1.0
+        name = trial_name(net)
+        if name in slacks:
+            weights[net] = 1.0 + max(0.0, 150.0 - slacks[name]) / 15.0 + max(0.0, slews[name] - 250.0) / 10.0
+        else:
+            weights[net] = 1.0
+        if net in inputs:
+            # the tapped net itself, for its branch to the buffer
+            weights[("input", net)] = 1.0 + max(0.0, slews.get(net, 0.0) - 250.0) / 10.0 + \
+                max(0.0, 150.0 - slacks.get(net, 150.0)) / 15.0
     if slacks:
         print(f"spare_assign: {sum(1 for w in weights.values() if w > 1)} nets weighted by the trial's slack")
     slot = dict(assigned)
@@ -386,14 +393,27 @@ def main():
     for net in inputs:
         nets_of[("tap", net)].add(("input", net))
 
+    # A net's wire, estimated as its half-perimeter grown with the square root of half its pin count, beyond what
+    # its driver can take within the slew limit at SS costs five times over: 200 um for an x1 spare and 350 um for
+    # an x2 one, from the first trials' slews.
+    reach_of = {}
+    for net in members:
+        if net in inputs:
+            reach_of[net] = 350.0
+        elif net in driver:
+            owner = driver[net][0]
+            reach_of[net] = 350.0 if re.search(r"x2$", function(mapped[owner]["master"])) else 200.0
+
     def net_cost(net):
         if isinstance(net, tuple):
             point = spare_place[slot[("tap", net[1])]]
-            return weights.get(net[1], 1.0) * min(distance(point, p) for p in tap_points[net[1]])
+            return weights.get(net, 1.0) * min(distance(point, p) for p in tap_points[net[1]])
         points = [spare_place[slot[c]] for c in members[net]] + fixed.get(net, [])
         xs = [p[0] for p in points]
         ys = [p[1] for p in points]
-        return weights.get(net, 1.0) * (max(xs) - min(xs) + max(ys) - min(ys))
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        excess = length * max(1.0, math.sqrt(len(points) / 2.0)) - reach_of.get(net, 1e9)
+        return weights.get(net, 1.0) * length + 5.0 * max(0.0, excess)
 
     def kind_of(cell):
         return "BUFx2" if isinstance(cell, tuple) else function(mapped[cell]["master"])
@@ -403,55 +423,158 @@ def main():
         pools.setdefault(kind, []).extend(names)
     holder = {spare: cell for cell, spare in slot.items()}
     before = sum(net_cost(net) for cell in slot for net in nets_of[cell]) / 2
-    for round_number in range(30):
-        improved = False
-        for cell in sorted(slot, key=str):
-            kind = kind_of(cell)
-            if cell in registers:
-                way = home[cell]
-                candidates = [n for n in pools["SDFHx1"] if SPARE.match(n).group(1) == way]
-            else:
-                candidates = pools[kind]
-            current = slot[cell]
-            best_gain, best_spare = 1e-6, None
-            for spare in candidates:
-                if spare == current:
-                    continue
-                other = holder.get(spare)
-                if other is not None and kind_of(other) != kind:
-                    continue
-                affected = set(nets_of[cell]) | (set(nets_of[other]) if other is not None else set())
-                old = sum(net_cost(net) for net in affected)
-                slot[cell] = spare
-                if other is not None:
-                    slot[other] = current
-                gain = old - sum(net_cost(net) for net in affected)
-                slot[cell] = current
-                if other is not None:
-                    slot[other] = spare
-                if gain > best_gain:
-                    best_gain, best_spare = gain, spare
-            if best_spare is not None:
-                other = holder.get(best_spare)
-                slot[cell] = best_spare
-                holder[best_spare] = cell
-                if other is not None:
-                    slot[other] = current
-                    holder[current] = other
+
+    def refine():
+        for round_number in range(30):
+            improved = False
+            for cell in sorted(slot, key=str):
+                kind = kind_of(cell)
+                if cell in registers:
+                    way = home[cell]
+                    candidates = [n for n in pools["SDFHx1"] if SPARE.match(n).group(1) == way]
                 else:
-                    del holder[current]
-                improved = True
-        if not improved:
-            break
+                    candidates = pools[kind]
+                current = slot[cell]
+                best_gain, best_spare = 1e-6, None
+                for spare in candidates:
+                    if spare == current:
+                        continue
+                    other = holder.get(spare)
+                    if other is not None and kind_of(other) != kind:
+                        continue
+                    affected = set(nets_of[cell]) | (set(nets_of[other]) if other is not None else set())
+                    old = sum(net_cost(net) for net in affected)
+                    slot[cell] = spare
+                    if other is not None:
+                        slot[other] = current
+                    gain = old - sum(net_cost(net) for net in affected)
+                    slot[cell] = current
+                    if other is not None:
+                        slot[other] = spare
+                    if gain > best_gain:
+                        best_gain, best_spare = gain, spare
+                if best_spare is not None:
+                    other = holder.get(best_spare)
+                    slot[cell] = best_spare
+                    holder[best_spare] = cell
+                    if other is not None:
+                        slot[other] = current
+                        holder[current] = other
+                    else:
+                        del holder[current]
+                    improved = True
+            if not improved:
+                return round_number + 1
+        return round_number + 1
+
+    rounds = refine()
+
+    # Repeaters: a net that still runs further than its driver can take is split into branches by direction, and
+    # each branch takes a free x2 spare (BUFx2, or OR2x2 or AND2x2 with both inputs on the net) placed between
+    # the driver and the branch, which drives that branch's loads. The assignment is then refined again.
+    repeater_kinds = ("BUFx2", "OR2x2", "AND2x2")
+    repeaters = []
+
+    def load_points(net):
+        points = [(("cell", cell, pin), spare_place[slot[cell]]) for cell, pin in loads.get(net, [])]
+        points += [(("rewire", register, "D"), place(register)) for register, target in rewires.items() if target == net]
+        return points
+
+    def source_point(net):
+        if net in inputs:
+            return spare_place[slot[("tap", net)]]
+        return spare_place[slot[driver[net][0]]]
+
+    def estimate(points):
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        return (max(xs) - min(xs) + max(ys) - min(ys)) * max(1.0, math.sqrt(len(points) / 2.0))
+
+    def nearest_group(point):
+        return min(groups, key=lambda g: (distance(group_centre[g], point), g))
+
+    for net in sorted(members, key=lambda n: -net_cost(n)):
+        if net not in reach_of:
+            continue
+        origin = source_point(net)
+        points = load_points(net)
+        if estimate([origin] + [p for _, p in points]) <= reach_of[net]:
+            continue
+        clusters = {}
+        for load, point in points:
+            clusters.setdefault(nearest_group(point), []).append((load, point))
+        remote = [(math.atan2(centre(p for _, p in c)[1] - origin[1], centre(p for _, p in c)[0] - origin[0]), g, c)
+                  for g, c in clusters.items() if distance(centre(p for _, p in c), origin) > 30.0]
+        branches = []
+        for _, group, cluster in sorted(remote):
+            if branches and estimate([origin] + [p for _, p in branches[-1] + cluster]) <= 0.85 * 350.0:
+                branches[-1] += cluster
+            else:
+                branches.append(list(cluster))
+        for index, branch in enumerate(branches):
+            target = centre(p for _, p in branch)
+            pool = [n for kind in repeater_kinds for n in pools.get(kind, []) if n not in holder]
+            if not pool:
+                raise AssignError(f"no free x2 spare left for a repeater on net {net}")
+            spare = min(pool, key=lambda n: (distance(origin, spare_place[n]) + distance(spare_place[n], target), n))
+            kind = function(start[spare]["master"])
+            name = f"repeater_{re.sub(r'[^A-Za-z0-9_]', '_', net)}_{index}"
+            branch_net = f"{net}_branch{index}"
+            inputs_of = {"BUFx2": ["A"], "OR2x2": ["A", "B"], "AND2x2": ["A", "B"]}[kind]
+            mapped[name] = {"master": start[spare]["master"], "pins": {**{pin: net for pin in inputs_of}, "Y": branch_net}}
+            for (kind_of_load, owner, pin), _ in branch:
+                if kind_of_load == "cell":
+                    mapped[owner]["pins"][pin] = branch_net
+                else:
+                    rewires[owner] = branch_net
+            slot[name] = spare
+            holder[spare] = name
+            home[name] = SPARE.match(spare).group(1)
+            repeaters.append(name)
+        # the netlist's maps follow each split
+        logic = {n: c for n, c in mapped.items() if n not in registers}
+        driver.clear()
+        loads.clear()
+        members.clear()
+        nets_of.clear()
+        for cell_name, cell in mapped.items():
+            for pin, other in cell["pins"].items():
+                if is_output(cell["master"], pin):
+                    driver[other] = (cell_name, pin)
+                else:
+                    loads.setdefault(other, []).append((cell_name, pin))
+                if other != "clk":
+                    members.setdefault(other, set()).add(cell_name)
+        for other in inputs:
+            members[other].add(("tap", other))
+        for other, cells in members.items():
+            for cell in cells:
+                nets_of.setdefault(cell, set()).add(other)
+        for other in inputs:
+            nets_of[("tap", other)].add(("input", other))
+        fixed.clear()
+        fixed.update({n: [place(r) for r, t in rewires.items() if t == n] for n in members})
+        for other in members:
+            if other in inputs or other in reach_of:
+                continue
+            owner = driver[other][0]
+            reach_of[other] = 350.0 if re.search(r"x2$", function(mapped[owner]["master"])) else 200.0
+    if repeaters:
+        rounds += refine()
+        print(f"spare_assign: {len(repeaters)} repeaters on the nets that ran beyond their drivers' reach")
+    if assigned_netlist:
+        write_netlist(assigned_netlist, mapped_ports, mapped)
     after = sum(net_cost(net) for cell in slot for net in nets_of[cell]) / 2
-    print(f"spare_assign: refinement by place, weighted wire {before:.0f} to {after:.0f} um in {round_number + 1} rounds")
+    print(f"spare_assign: refinement by place, weighted wire {before:.0f} to {after:.0f} um in {rounds} rounds")
     for cell, spare in slot.items():
         if isinstance(cell, tuple):
             tap_buffer[cell[1]] = spare
         else:
             assigned[cell] = spare
+    logic = {name: cell for name, cell in mapped.items() if name not in registers}
     borrowed = [(name, function(mapped[name]["master"]), home[name], SPARE.match(spare).group(1))
-                for name, spare in sorted(assigned.items()) if SPARE.match(spare).group(1) != home[name]]
+                for name, spare in sorted(assigned.items())
+                if name not in repeaters and SPARE.match(spare).group(1) != home[name]]
 
     # nets after the change
     start_nets = set(net_pins)
@@ -489,7 +612,7 @@ def main():
             pins.append((spare, pin, resolved(net)))
     for name in sorted(logic):
         spare = assigned[name]
-        lines.append(f"use {spare} logic {name}")
+        lines.append(f"use {spare} {'repeater' if name in repeaters else 'logic'} {name}")
         for pin, net in sorted(logic[name]["pins"].items()):
             pins.append((spare, pin, resolved(net)))
     for register, net in sorted(rewires.items()):
@@ -576,8 +699,10 @@ def main():
     report.append("")
     homes = {}
     for name in logic:
-        homes[home[name]] = homes.get(home[name], 0) + 1
+        if name not in repeaters:
+            homes[home[name]] = homes.get(home[name], 0) + 1
     report.append("gates by group of their cone: " + ", ".join(f"{g} {homes.get(g, 0)}" for g in groups))
+    report.append(f"repeaters: {len(repeaters)}, on nets " + ", ".join(sorted({mapped[r]["pins"].get("A", "") for r in repeaters})))
     report.append(f"borrowed: {len(borrowed)}")
     for name, kind, owner, lender in borrowed:
         report.append(f"borrowed {kind} for {name} of group {owner} from group {lender}")

@@ -88,21 +88,27 @@ def wider_outline(layout, target):
 
 # idle power: the free-running victim counter reaches every bank's slot select in every cycle, not only in a
 # relocation step, so the transforms behind the selects switch at idle
-def counter_at_idle(netlist, target):
+def counter_at_idle(netlist, target, start=None):
+    """The slot selects loaded from the victim counter's next value in every cycle. After the metal-only change the
+    counter's data inputs are tied, so they go back to the increment that the start netlist gives them first."""
     text = netlist.read_text()
     counter = {}
     selects = []
-    for cell, name, pins in instances(netlist):
+    for cell, name, pins in instances(start or netlist):
         found = re.fullmatch(r"u_engine\.victim_counter\[(\d)\]\S*", name)
         if found:
-            counter[found.group(1)] = pins["D"]
+            counter[found.group(1)] = (name, pins["D"])
+    for cell, name, pins in instances(netlist):
         found = re.fullmatch(r"u_engine\.slot_select\[\d+\]\[(\d)\]\S*", name)
         if found:
             selects.append((name, found.group(1)))
     if len(counter) != 2 or not selects:
         raise SystemExit("no victim counter or slot selects in the netlist")
+    if start:
+        for name, net in counter.values():
+            text = reconnect(text, name, "D", net)
     for name, bit in selects:
-        text = reconnect(text, name, "D", counter[bit])
+        text = reconnect(text, name, "D", counter[bit][1])
     target.write_text(text)
 
 
@@ -119,4 +125,4 @@ if __name__ == "__main__":
     wider_outline(outline_build / "pdn.def", faults / "wider_outline.def")
     # the ECO revisions have no victim counter to plant
     if "victim_counter" in netlist.read_text():
-        counter_at_idle(netlist, faults / "counter_at_idle.v")
+        counter_at_idle(netlist, faults / "counter_at_idle.v", Path(sys.argv[4]) if len(sys.argv) > 4 else None)
