@@ -326,8 +326,10 @@ eco:
 	        SLEW_TARGET=$(SPARE_SLEW_TARGET) sh flow/spare_passes.sh && \
 	    $(MAKE) --no-print-directory spare-assigned-one SPARE_DIR=$$(realpath $(BUILD)/spare_map); })
 	@grep -h "^pass\|^spare assignment" $(LOGS)/spare_assign.log
-	$(call stage,eco,$(STAMPS)/spare_assign,$(BUILD)/eco.odb,\
-	    { SPARE_STAGE=eco SPARE_CHANGE_LIST=spare_changes.txt BASE_BUILD=$(BASE_BUILD) $(LAYOUT) flow/spare_eco.tcl && \
+	$(call stage,eco,$(STAMPS)/spare_assign flow/synth_names.py,$(BUILD)/eco.odb,\
+	    { python3 flow/synth_names.py $(BUILD)/synth/$(DESIGN).v $(BUILD)/spare_changes.txt \
+	        $(BUILD)/synth/$(DESIGN)_named.v && \
+	    SPARE_STAGE=eco SPARE_CHANGE_LIST=spare_changes.txt BASE_BUILD=$(BASE_BUILD) $(LAYOUT) flow/spare_eco.tcl && \
 	    SPARE_STAGE=eco SPARE_CHANGE_LIST=spare_changes.txt $(LAYOUT) flow/report_spare_paths.tcl \
 	        > $(BUILD)/reports/spare_paths.txt; })
 	@grep -h "^spare_eco\|^stage eco" $(LOGS)/eco.log; grep -h "^spare paths" $(BUILD)/reports/spare_paths.txt

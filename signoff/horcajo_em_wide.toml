@@ -25,8 +25,3 @@ sdc = ["constraints/horcajo_em_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/horcajo_em_shift.sdc"]
-
-[files]
-synth = "$build/synth/horcajo_em.v"
-def = "$build/final.def"
-gds = "$build/final.gds"

@@ -2,6 +2,14 @@
 design = "build/wide_eco/source/design.json"
 name = "horcajo_em_wide-eco"
 
+# The synthesized netlist names each victim pointer as the spare flip-flop that holds it (flow/synth_names.py),
+# since a metal-only change renames no placed cell. Paired by their RTL names, the old counter's flip-flops, which
+# stay in the layout under the engine's names, were taken for way 5's pointers.
+[files]
+synth = "$build/synth/horcajo_em_named.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
 # A change after the base-layer masks, against the wide revision's routed database: pins and their order, the
 # outline, the clock tree, every cell and filler in its place, and the grid's own layers.
 [frozen]
@@ -15,3 +23,4 @@ reason = "the victim-choice change is made on the wide revision's base layers by
 figure = "cells_changed"
 value = "cells_added + cells_removed + cells_moved + cells_resized"
 max = 0
+
