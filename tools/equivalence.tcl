@@ -4,7 +4,7 @@ set top $::env(DESIGN_TOP)
 set work [exec realpath $::env(EQUIV_DIR)]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sram_lib $platform/lib/NLDM/fakeram_256x128.lib
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "wide"} {
+if {[info exists ::env(REVISION)] && $::env(REVISION) in {wide wide_eco}} {
     set sram_lib $platform/lib/NLDM/fakeram7_256x256.lib
 }
 file delete -force $work/inputs

@@ -45,6 +45,9 @@ SPARE_ASSIGNED_EQUIVALENCE = cd $(dir $(SPARE_DIR)) && eqcheck $(notdir $(SPARE_
                              $(notdir $(SPARE_DIR))/spare_assigned.v --top spare_patch $(addprefix --lib ,$(ECO_LIBERTY)) \
                              --paired --clock clk --threads $(THREADS) --report $(notdir $(SPARE_DIR))/assigned_equivalence.json
 
+# the routed netlist against the synthesized netlist that sign-off reads, registers paired by behaviour: eqcheck
+LAYOUT_EQUIVALENCE = DESIGN_TOP=$(DESIGN) THREADS=$(THREADS) tclsh tools/layout_equivalence.tcl
+
 # timing views against the routed block: laypnr, on an OpenROAD-Tcl script, one session a corner and side
 VIEW_ARCS = BUILD_DIR=$(BUILD) laypnr -exit -no_init -threads $(THREADS)
 
