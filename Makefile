@@ -278,14 +278,15 @@ signoff:
 	$(MAKE) --no-print-directory signoff-revision REVISION=fast BUILD=$(FAST_BUILD) BASE_BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=wide BUILD=$(WIDE_BUILD) BASE_BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory signoff-revision REVISION=wide_eco BUILD=$(WIDE_ECO_BUILD) BASE_BUILD=$(WIDE_BUILD) \
-	    DROPIN_BUILD=$(BUILD) || status=1; \
+	    DROPIN_BUILD=$(BUILD) SIGNOFF_ARGS="$(filter-out --release,$(SIGNOFF_ARGS))" || status=1; \
 	grep -h "^revision " $(BUILD)/logs/verdict.txt $(ECO_BUILD)/logs/verdict.txt $(LP_BUILD)/logs/verdict.txt \
 	    $(LP_ECO_BUILD)/logs/verdict.txt $(FAST_BUILD)/logs/verdict.txt $(WIDE_BUILD)/logs/verdict.txt \
 	    $(WIDE_ECO_BUILD)/logs/verdict.txt; \
 	exit $$status
 
 # one revision: layout to GDS and views, the sign-off command, then the project's own checks
-# SIGNOFF_ARGS may add --record, to renew runs/signoff.csv. The fast grade has a top configuration of its own, with
+# SIGNOFF_ARGS may add --record, to renew runs/signoff.csv. The wide_eco revision runs without --release, because
+# its sign-off equivalence is open as tb/pending lists. The fast grade has a top configuration of its own, with
 # its own limits, and so has the wide revision; the other revisions are variants of the block's configuration.
 SIGNOFF_ARGS ?= --release
 SIGNOFF_CONFIG = $(if $(filter fast,$(REVISION)),signoff/$(DESIGN)_$(REVISION).toml,$(if $(filter wide wide_eco,$(REVISION)),\
@@ -630,6 +631,10 @@ IDLE_POWER = POWER_FULL_MAX_MW=$(POWER_FULL_MAX_MW_$(REVISION)) POWER_IDLE_MAX_M
 HOLD_BUFFERS = HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX_$(REVISION)) $(call own_check,$(OWN_CHECKS),hold_buffers.py) \
                $(BUILD)/final.odb
 HANDSHAKE_RULES = $(call own_check,$(OWN_CHECKS),handshake_rules.py) $(DESIGN_JSON)
+# the wide_eco revision's routed netlist proved against the synthesized netlist that sign-off reads, where sign-off's
+# own equivalence leaves the transform cones undecided
+EQUIVALENCE_LAYOUT = LAYOUT_EQUIVALENCE="$(LAYOUT_EQUIVALENCE)" $(call own_check,$(OWN_CHECKS),layout_equivalence.py) \
+                     $(BUILD)/synth/$(DESIGN)_named.v $(BUILD)/final.v
 # the wide_eco revision's wires against the wide revision's, and its spares against its change list
 ROUTE_CHANGES = $(call own_check,$(OWN_CHECKS),route_changes.py) $(BASE_BUILD)/final.def $(BUILD)/final.def \
                 $(BUILD)/spare_changes.txt
@@ -638,7 +643,7 @@ SPARES = SPARE_REPORT="$(SPARE_REPORT)" $(call own_check,$(OWN_CHECKS),spares.py
          $(SPARE_CHANGES)
 
 .PHONY: xcheck scan-shift slvt-share outline idle-power hold-buffers handshake-rules spare-cells own-checks check-faults \
-    grid-frozen-fault frozen-except-fault spares-fault route-changes-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault pending-check-fault
+    grid-frozen-fault frozen-except-fault spares-fault route-changes-fault layout-equivalence-fault handshake-rules-fault hold-buffers-fault power-breakdown power-breakdown-fault pending-check-fault
 
 xcheck: finish
 	@$(XCHECK)
@@ -707,6 +712,7 @@ own-checks: views
 	$(if $(filter lp lp_eco fast wide wide_eco,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
 	$(if $(filter wide wide_eco,$(REVISION)),$(SPARES) || status=1;) \
 	$(if $(filter wide_eco,$(REVISION)),$(ROUTE_CHANGES) || status=1;) \
+	$(if $(filter wide_eco,$(REVISION)),$(EQUIVALENCE_LAYOUT) || status=1;) \
 	exit $$status
 
 # Each check must fail on a copy of the layout with a fault planted in it, and must fail, not pass, on a missing input.
@@ -724,6 +730,15 @@ grid-frozen-fault:
 	@mkdir -p $(FAULTS)
 	@python3 tests/cases/plant_grid_fault.py $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def
 	$(call planted,grid_frozen,$(call own_check,$(FAULTS),grid_frozen.py) $(BASE_BUILD)/final.def $(FAULTS)/grid_changed.def,grid_frozen.py)
+
+# The layout equivalence of the wide_eco revision must fail on a copy of its routed netlist with two inputs of a
+# used spare swapped.
+layout-equivalence-fault:
+	@mkdir -p $(FAULTS)
+	@python3 tests/cases/plant_equivalence_fault.py $(BUILD)/final.v $(FAULTS)/equivalence/final.v
+	$(call planted,layout_equivalence,LAYOUT_EQUIVALENCE="$(LAYOUT_EQUIVALENCE)" \
+	    $(call own_check,$(FAULTS),layout_equivalence.py) $(BUILD)/synth/$(DESIGN)_named.v \
+	    $(FAULTS)/equivalence/final.v,layout_equivalence.py)
 
 # The wire check of the wide_eco revision must fail on a copy of its routed layout with a clock wire moved.
 route-changes-fault:
@@ -808,7 +823,8 @@ check-faults: views
 	    $(BUILD)/views/$(DESIGN).spef,idle_power.py))
 	@$(MAKE) --no-print-directory hold-buffers-fault
 	$(if $(filter wide wide_eco,$(REVISION)),@$(MAKE) --no-print-directory spares-fault)
-	$(if $(filter wide_eco,$(REVISION)),@$(MAKE) --no-print-directory grid-frozen-fault route-changes-fault mask-list-fault)
+	$(if $(filter wide_eco,$(REVISION)),@$(MAKE) --no-print-directory grid-frozen-fault route-changes-fault mask-list-fault \
+	    layout-equivalence-fault)
 	@echo "check-faults: every check failed on its planted fault and on a missing input"
 
 versions:
