@@ -115,3 +115,23 @@ horcajo_em_wide,setup_slack_ns,0.131448
 horcajo_em_wide,synth_cells,22556
 horcajo_em_wide,timed_endpoints,32534
 horcajo_em_wide,wire_length_um,517533
+horcajo_em_wide-eco,bench_fill_at_first_drop,91.73
+horcajo_em_wide-eco,bench_full_end_ns,106784
+horcajo_em_wide-eco,bench_full_start_ns,102302
+horcajo_em_wide-eco,bench_idle_end_ns,109046
+horcajo_em_wide-eco,bench_idle_start_ns,106805
+horcajo_em_wide-eco,bench_lookup_mpps,937.2
+horcajo_em_wide-eco,cell_area_um2,4928.78
+horcajo_em_wide-eco,cells_changed,0
+horcajo_em_wide-eco,core_area_um2,44157.1
+horcajo_em_wide-eco,die_area_um2,46029.9
+horcajo_em_wide-eco,excepted_endpoints,13760
+horcajo_em_wide-eco,exceptions,11
+horcajo_em_wide-eco,hold_slack_ns,0.000502
+horcajo_em_wide-eco,max_delays_ns,19.0667
+horcajo_em_wide-eco,period_ns,1.0667
+horcajo_em_wide-eco,power_mw,96.7156
+horcajo_em_wide-eco,setup_slack_ns,0.090421
+horcajo_em_wide-eco,synth_cells,22755
+horcajo_em_wide-eco,timed_endpoints,32554
+horcajo_em_wide-eco,wire_length_um,527181
