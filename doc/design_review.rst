@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. A second review of the plan later added the cases S1 to S5, the review of the eco revision the cases E1 to E7, the review of the lp revision the cases L1 to L15, the review of the lp-eco revision the cases P1 to P11 and the review of the fast grade the cases F1 to F10. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), with the section of the run in parentheses where one section holds the case. Murphi models are run by ``make model``, which also switches off each rule that a model needs and expects a counterexample. Where no bench run shows a case, the last column says so and names what the case rests on instead: a model, a sign-off check, one of the project's own checks, a run record or the structure of the design.
+The plan was reviewed before design work by reviewers who had no part in it and who had only the requirements and the plan. A second review of the plan later added the cases S1 to S5, the review of the eco revision the cases E1 to E7, the review of the lp revision the cases L1 to L15, the review of the lp-eco revision the cases P1 to P11 the review of the fast grade the cases F1 to F10, the review of the wide revision the cases W1 to W9 and the review of the wide_eco revision the cases R1 to R21. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), with the section of the run in parentheses where one section holds the case. Murphi models are run by ``make model``, which also switches off each rule that a model needs and expects a counterexample. Where no bench run shows a case, the last column says so and names what the case rests on instead: a model, a sign-off check, one of the project's own checks, a run record or the structure of the design.
 
 First review
 ------------
@@ -442,3 +442,123 @@ The plan of the wide revision (the specification's section Wide-SRAM derivative)
      - low
      - The plan now marks them as estimates.
      - None; a document change.
+
+Review of the wide_eco revision
+-------------------------------
+
+The plan of the metal-only ECO on the wide revision (the specification's section Metal-only ECO on the wide revision) was reviewed against the requirements alone. Its figures came from the flow's trial layouts on copies of the wide revision's routed database, which ran while the assignment was written, and the first sign-off run of a wide_eco layout ran beside the review. The layout that is signed off was made after the fixes below. The cases R17 to R21 were found before the review, while the job was planned, and are listed with their fixes. The review found the plan's handling of the pointers' clock leaves (every spare flip-flop on an ungated leaf of clk), of the grid below M8 (grid_frozen against the wide revision) and of the mapping's counts to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The victim-choice group holds one seventh of each function while 75 of the 125 gates belong to it. The gates that borrow from the groups of ways 0 and 1 send the latest paths out to another group and back, each crossing 60 to 120 ps at SS, against about 310 ps after the latest tap. The plan's assignment by group missed setup by 235 ps into victim_slot[0].
+     - high
+     - The assignment is refined by place: gates move to free spares of their function, or trade them, while that shortens the weighted wires. It runs in passes, each routed and timed by the flow on a copy of the wide database, and each pass weights the nets by the slacks and slews of all trials before it. The pass with the best setup slack among those within the slew target is kept.
+     - The pass lines of ``make eco`` and ``reports/spare_paths.txt``. Sign-off slack at SS, TT and FF, both modes.
+   * - R2
+     - A tap buffer chosen only by its distance to the tapped net can lie far from the patch's loads of that net, and its output then runs back across the die.
+     - medium
+     - The refinement counts both the buffer's distance to the nearest pin of the tapped net and the length of its output net, each weighted by its trial slack and slew.
+     - ``reports/spare_paths.txt`` gives, for each tap, the worst setup slack through the tapped net's driver and through its buffer. Sign-off slack.
+   * - R3
+     - A patch net that reaches every way's group from one x1 or x2 spare runs several hundred um. The first sign-off of a wide_eco layout failed on slew at SS: 70 pins over 320 ps, the worst 569 ps at the loads of an INVx1 that fed all six way groups.
+     - high
+     - The refinement charges each net the wire beyond what its driver can take (200 um for an x1 spare, 350 um for an x2 one, estimated from its half-perimeter and pin count) and weights nets by their trial slews. A net that still runs beyond its driver's reach is split into branches by direction, each driven by a free x2 spare (BUFx2, or OR2x2 or AND2x2 with both inputs on the net) between the driver and the branch. The assignment with its repeaters is proved equal to the synthesized patch. The pass kept is the one with the best setup slack among those whose worst slew stays under 290 ps by the flow.
+     - Sign-off electrical (slew and capacitance at SS and TT, both modes). The assigned patch's equivalence in ``make eco``.
+   * - R4
+     - A constant 1 has no spare tie, since every tie is a TIELO. An input left off its net during the rewiring floats. A tie cell can be left with no load.
+     - medium
+     - The patch needs no constant: its only port is clk, which the spare flip-flops already take. The counter's data inputs are tied low, so the counter register holds 0 and its QN output 1. Each pin moves in one edit, and the spare check fails when a pin of a used spare is not on the net that the change list gives, or a signal pin of a used spare is not in the list. Tie cells left with no load are counted in the check's figure.
+     - Own check spares, with its planted faults (a used spare's input tied again, a used spare's input taken off its net). Sign-off structure (no undriven net).
+   * - R5
+     - A tapped net of the step or grant decode inside the relocation loop would gain a buffer input and a branch of wire.
+     - medium
+     - All 29 tapped nets were looked up in the flow's list of relocation loop nets (5,154 nets on the wide database), and none is in it.
+     - Sign-off relocation slack against the wide revision's +144.5 ps (run record).
+   * - R6
+     - The read window's slot register, which the patch taps, could be the ring's register on mgmt_clk, and the new path an unsynchronized crossing.
+     - medium
+     - The tapped register is u_requests.select_copy_q on clk, the core's copy that a synchronized request loads once. No fix needed.
+     - Sign-off crossings on wide_eco, 12 of 12 passed as on the wide revision.
+   * - R7
+     - The dead counter's flip-flops still take the clock at idle, and at full load the engine's step nets still switch the dead gates' inputs. A power figure from the wide revision's activity would not show the change.
+     - low
+     - The dead cone is left as it is, with the counter held. The idle and full-load power are measured on the routed wide_eco netlist with the workload of its own bench run.
+     - Own check idle_power on wide_eco (run record).
+   * - R8
+     - A pointer's hold path back to itself through the load choice is one or two gates long, and its leaves' skew counts against it at FF with 8 ps of uncertainty.
+     - medium
+     - Hold at SS and FF is timed in every trial, and the eight spare delay cells are held back for a path that misses. No path of the change missed hold.
+     - Sign-off hold at SS and FF, both modes. The worst hold through the changed nets in ``reports/spare_paths.txt``.
+   * - R9
+     - The spare check shows each spare flip-flop in a chain but not the chain's order, and a rewire by pin name could move a scan input.
+     - medium
+     - The change list moves only data inputs and logic pins, no SI, SE or CLK pin, and the chain list is the wide revision's. The scan shift check shifts every chain of the routed wide_eco netlist in the listed order with its parity, so a moved scan input fails it. The dead counter now captures a constant, so the faults of the dead cone cannot be observed in capture, which the integration notes state.
+     - Own checks scan_shift and spares. Own check route_changes lists every net whose wires differ.
+   * - R10
+     - The ECO route can rip up nets outside the change, a clock leaf or a loop net among them.
+     - high
+     - The own check route_changes compares every net's pins and wires with the wide revision's final.def, counts the nets that the change list moves pins onto or off and the other nets that the router ripped up, and fails when a clock net differs. Holding the other nets' wires as fixed was not tried, because fixed wires stall the router on this machine.
+     - Own check route_changes, with its planted fault (a clock wire moved). Sign-off frozen clock_tree and slack.
+   * - R11
+     - The pointers keep their spare names in the routed netlist and the dead counter keeps the engine's names, so the equivalence's pairing of registers can go wrong.
+     - medium
+     - It did: the first sign-off's equivalence paired the counter with way 5's pointers and failed on 8 registers, and listing the pointers under [[retimed]] did not change the pairing. The synthesized netlist that sign-off reads names each pointer as the spare flip-flop that holds it, from the change list (``flow/synth_names.py``), and the patch as assigned to the spares is proved equal to the synthesized patch. The pairing is then right, but 60 registers of the transform cones, which the resynthesis built differently from the wide layout's synthesis, stay undecided. That item is open in ``tb/pending``, and the own check layout_equivalence proves the routed netlist equal to the synthesized one.
+     - Sign-off rtl, and equiv open as listed. Own check layout_equivalence, with its planted fault (two inputs of a used spare swapped). The assigned patch's equivalence in ``make eco``.
+   * - R12
+     - A shared script or setting changed for wide_eco moves the released databases, and the frozen table, grid_frozen and the mask list then compare against a wide revision that is not the released one.
+     - high
+     - The change touches shared files only by revision: the wide_eco flag in ``flow/settings.tcl``, the fill that ``flow/finish.tcl`` skips for wide_eco alone, and the SRAM choice of ``flow/gds.py``, ``tools/synth.tcl`` and the own checks. The release run rebuilds the six released revisions and compares them with the builds of the release before.
+     - The release run's comparison of DEF, netlist, SPEF, chain list and views with release 1.4's builds.
+   * - R13
+     - Ties between spares at equal distance, the iteration order of sets and the router's threads could make two builds keep different passes and masks.
+     - medium
+     - Candidates are sorted by distance and name, the assignment runs with a fixed hash seed and the router with the thread count that make pins.
+     - Two builds of wide_eco from empty build folders gave the same change list and the same routed DEF (run record).
+   * - R14
+     - Long new wires end on the inputs of small spares, and no diode can be added.
+     - medium
+     - The kit has no antenna rules, and the flow's antenna check on the ECO's routed database found no violation.
+     - ``reports/eco_antennas.rpt``. Sign-off antenna is not applicable to the kit.
+   * - R15
+     - A mask list that only lists the layers would pass a change on a base layer or on M8 to M9, and the used spares are cells put to use that the requirement's 300 cells of an ECO should count.
+     - medium
+     - ``scripts/mask_list.py`` fails when a layer outside M1 to M7 and V1 to V7 differs, and errs on a missing GDS or an unnamed layer. The run record counts the used spares against 300.
+     - ``make mask-list`` on wide_eco, and ``make mask-list-fault`` (a cell shifted by one site fails, a moved M3 wire passes, a missing GDS errs).
+   * - R16
+     - A bench that checks only hits and pointers lets mutants of the pointer logic survive, and a pointer could stay unknown after reset in four-state simulation.
+     - medium
+     - The locked bench and its eco patch run on the wide_eco RTL (the victim test among them), and sign-off runs the mutants, coverage and gate-level runs on it. The bench is locked and is not changed.
+     - Sign-off bench, mutants and gatesim on wide_eco. Own check xcheck on the routed netlist.
+   * - R17
+     - The power grid below M8 lies on the layers that the change routes on, while [frozen] holds only M8, V8 and M9 and base_layers holds cells and fill.
+     - high
+     - The own check grid_frozen compares every supply wire and SRAM of wide_eco with the wide revision's final.def.
+     - Own check grid_frozen, with its planted fault on the wide_eco layout.
+   * - R18
+     - The mapping that sized the spares allowed AO33x2 and every threshold flavour, which the layout does not hold.
+     - high
+     - The mapping frees only the LVT cells of the spare list's functions, and the assignment stops when a function needs more cells than the layout holds.
+     - The mapping's counts and the dry run in ``make eco``.
+   * - R19
+     - The groups hold too few of a function where the shared logic sits, at the victim-choice registers.
+     - medium
+     - A gate borrows from the nearest group with a free cell of its function, and the refinement by place settles the borrowed cells (R1).
+     - The dry run's counts by group and the borrowed cells (run record).
+   * - R20
+     - A tap list fixed by register names can miss a net that the patch matches by value, as one such tap cost the lp revision 53 ps.
+     - medium
+     - The taps are the patch's own, and every tapped net is timed with its buffer in place in each trial.
+     - ``reports/spare_paths.txt``. Sign-off slack.
+   * - R21
+     - The wide top configuration set its design and [frozen] table itself, which a variant's included file cannot override.
+     - medium
+     - Those settings moved to a file for each variant, with wide as the default under its own name and figures.
+     - Sign-off record check of the wide revision (21 of 21). The wide_eco sign-off run.

@@ -963,12 +963,14 @@ Assignment
 
 ``flow/spare_assign.py`` gives each mapped cell one placed spare. Way w's two pointer flip-flops take two of the three spare flip-flops of way w's group. A gate whose cone reaches the pointers and slot select of one way alone belongs to that way's group, and every other gate, the logic shared by the ways and all that reaches victim_slot, to the victim-choice group. A gate takes the free spare of its function in its group nearest to the pins that it connects, or, where the group has none left, the nearest in the nearest group that has one. Each tap's buffer is the free BUFx2 nearest to a pin of the tapped net. The victim-choice group holds one seventh of each function, three AO221x1, seven BUFx2 and no flip-flop, while 75 of the 125 gates belong to it, so most of those borrow from the groups of ways 0 and 1, 47 to 65 um away, and a path can cross between groups several times.
 
-The assignment is therefore refined by place. A gate moves to a free spare of its function, or trades spares with a gate of the same function, while that shortens the patch's wires, counted as each net's half-perimeter times its weight, and a tap buffer counts its distance to the nearest pin of the tapped net. The assignment runs in four passes. Each pass is made on a copy of the wide database and routed and timed by the flow, and the next pass weights each net by the slacks of all trials so far, one more for each 15 ps below 150 ps. The pass with the best setup slack through the changed nets is kept. The dry run of each pass (``reports/spare_dry_run.txt``) gives the cells used and left of each function in each group and each changed net's half-perimeter before routing.
+The assignment is therefore refined by place. A gate moves to a free spare of its function, or trades spares with a gate of the same function, while that shortens the patch's wires, counted as each net's half-perimeter times its weight, and a tap buffer counts its distance to the nearest pin of the tapped net. A net also pays five times the wire that it needs beyond what its driver can take within the slew limit at SS, estimated as its half-perimeter grown with the square root of half its pin count: 200 um for an x1 spare and 350 um for an x2 one. A net that still runs beyond that reach after the refinement is split into branches by direction, and each branch takes a free x2 spare as a repeater between the driver and the branch (BUFx2, or OR2x2 or AND2x2 with both inputs on the net). The assignment is then refined again, and the patch as assigned, with its repeaters, is proved equal to the synthesized patch.
+
+The assignment runs in six passes. Each pass is made on a copy of the wide database and routed and timed by the flow, and the next pass weights each net by the slacks and slews of all trials so far: one more for each 15 ps of setup slack below 150 ps and for each 10 ps of slew above 250 ps. Of the passes whose worst slew through the changed nets stays under 290 ps by the flow, the one with the best setup slack is kept. Sign-off reads slews about 10% above the flow's, against its limit of 320 ps. The dry run of each pass (``reports/spare_dry_run.txt``) gives the cells used and left of each function in each group, the repeaters and each changed net's half-perimeter before routing. Every step is ordered by distance and name and the router runs at the thread count that make pins, so a build from an empty folder gives the same change list and layout.
 
 Taps
 ~~~~
 
-Each tapped net gets a spare BUFx2, whose input is the net's only new load. The buffer drives the patch's loads of that net, so no existing driver sees more than one small input and about the wire to the buffer. The taps are the patch's own, as it matches them by value, and every path through each tapped net is timed with its buffer in place in each trial. Two tapped registers are part of the victim choice (victim_slot and flight_valid), and none lies in the relocation loop. The old select logic that the patch still reads, such as the per-way gating of the slot selects, stays as it is.
+Each tapped net gets a spare BUFx2, whose input is the net's only new load, and its only new wire is the branch to that buffer. The buffer drives the patch's loads of that net, so no existing driver sees more than one small input and about the wire to the buffer. The taps are the patch's own, as it matches them by value, and every path through each tapped net is timed with its buffer in place in each trial. Two tapped registers are part of the victim choice (victim_slot and flight_valid), and none lies in the relocation loop. The old select logic that the patch still reads, such as the per-way gating of the slot selects, stays as it is.
 
 Dead logic
 ~~~~~~~~~~
@@ -978,7 +980,9 @@ The counter's two flip-flops and the 26 gates that only they and the old selects
 Scan and clock
 ~~~~~~~~~~~~~~
 
-The spare flip-flops were clocked from ungated leaves of clk and stitched into the chains when the wide revision was laid out. The change rewires only their data inputs and loads their outputs, so the chains, the chain list and the clock tree stay as they are. The spare check shows every used spare wired as the change list gives and every other spare still tied, dont_touch and open, and every spare flip-flop on an ungated leaf of clk and in its chain.
+The spare flip-flops were clocked from ungated leaves of clk and stitched into the chains when the wide revision was laid out. The change rewires only their data inputs and loads their outputs, so the chains, the chain list and the clock tree stay as they are. The spare check shows every used spare wired as the change list gives and every other spare still tied, dont_touch and open, and every spare flip-flop on an ungated leaf of clk and in its chain. The pointers keep their spare names and the counter's flip-flops keep the engine's names, and the sign-off equivalence, which pairs registers by name, took the counter for way 5's pointers. The synthesized netlist that sign-off compares with is therefore written again with each pointer under the name of the spare flip-flop that holds it (``flow/synth_names.py``, from the change list), and the counter's flip-flops are left without a partner. The patch as assigned to the spares is also proved equal to the synthesized patch.
+
+The cones that the change does not touch are the wide layout's, from its own synthesis, while sign-off compares them with the resynthesis of the wide_eco RTL. That resynthesis builds the GF(2) transforms into value_bucket and value_quotient from XOR2 and XNOR2 cells where the wide synthesis used AO32x1 and inverters, and sign-off's equivalence leaves those 60 registers undecided. The item is open in ``tb/pending`` with a reason that starts with 'tool:', and the own check layout_equivalence stands in: the team's equivalence checker proves the routed netlist equal to the synthesized netlist that sign-off reads, in functional mode with scan_en held at 0 and registers paired by behaviour. Sign-off's rtl check compares the routed netlist with the RTL itself.
 
 Timing
 ~~~~~~
@@ -988,4 +992,4 @@ The new logic runs register to register: from the pointers and the engine's regi
 Frozen layers and masks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off configuration runs wide_eco as a variant of the wide revision's (``signoff/horcajo_em_wide_wide_eco.toml``). Its [frozen] table starts from the wide revision's final.def and keeps the ports, pins, pin order, outline, clock tree and base layers, with M8, V8 and M9 as frozen layers and no exception, and the goal cells_changed holds cells added, removed, moved and resized at 0. The power grid below M8 (the follow-pin rails on M1 and M2, the M5 straps and the via stacks to M8) lies on layers that the change routes on, so the own check grid_frozen compares every supply wire and SRAM against the wide revision's final.def. The chip view is the base's, held by view_dropin against the base's views. The change is expected to alter only the signal layers M2 to M7 and the vias V1 to V6, with M1 only where the router adds pin access. The mask list, written by ``scripts/mask_list.py`` from the wide and wide_eco GDS, gives the layers that differ and their changed shapes for the chip team.
+The sign-off configuration runs wide_eco as a variant of the wide revision's (``signoff/horcajo_em_wide_wide_eco.toml``). Its [frozen] table starts from the wide revision's final.def and keeps the ports, pins, pin order, outline, clock tree and base layers, with M8, V8 and M9 as frozen layers and no exception, and the goal cells_changed holds cells added, removed, moved and resized at 0. The power grid below M8 (the follow-pin rails on M1 and M2, the M5 straps and the via stacks to M8) lies on layers that the change routes on, so the own check grid_frozen compares every supply wire and SRAM against the wide revision's final.def. The chip view is the base's, held by view_dropin against the base's views. The change is expected to alter only the signal layers M2 to M7 and the vias V1 to V6, with M1 only where the router adds pin access. The mask list, written by ``scripts/mask_list.py`` from the wide and wide_eco GDS (``make mask-list``, among the views), gives the layers that differ and their changed shapes for the chip team, and fails when a layer outside M1 to M7 and V1 to V7 differs. The router may also rip up and route again nets that the change does not touch. The own check route_changes compares every net's pins and wires with the wide revision's final.def, counts the nets of the change and the others, and fails when a clock net differs.

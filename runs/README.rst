@@ -27,6 +27,7 @@ check compares.
    * - cells
      - Cells of the netlist, the SRAMs included, without fill and taps
 
+Run 16, a change in metal only, routes the changed nets incrementally and has no overflow figure.
 cell_area_um2 is the sign-off command's cell_area_um2 for the rows at signoff, as ``signoff.csv`` held it at the
 run's commit. Run 01 gives the synthesis report's area less the ten SRAMs at their Liberty area (1,375.9 um2
 each), and run 02 the utilization after detailed placement (49.4% of a 157.2 x 236.5 um core) less the ten SRAMs
