@@ -6,7 +6,7 @@ horcajo-em is delivered as one hardened block, ``horcajo_em``, with twelve SRAMs
 Views
 -----
 
-Six revisions are delivered: two pairs of a layout and its next stepping at 937.5 MHz, the fast grade at 1093.75 MHz, and the wide revision for the chip's memory plan with one 256 x 256 SRAM for each bank:
+Seven revisions are built: two pairs of a layout and its next stepping at 937.5 MHz, the fast grade at 1093.75 MHz, and the wide revision for the chip's memory plan with one 256 x 256 SRAM for each bank with its next stepping made in metal only. The wide_eco revision is not signed off (runs/ record 16):
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,11 @@ Six revisions are delivered: two pairs of a layout and its next stepping at 937.
    * - Wide-SRAM derivative
      - wide: the base RTL with one fakeram7_256x256 for each bank, laid out at 937.5 MHz with spare cells for the victim-choice change in metal only, which replaces the base in the chip's floorplan (specification, section "Wide-SRAM derivative")
      - ``build/wide/views/``, with ``REVISION=wide BUILD=build/wide``
+   * -
+     - wide_eco: the eco revision's victim choice made on the wide revision's routed database from its spare cells, in the metal and via layers only (specification, section "Metal-only ECO on the wide revision")
+     - ``build/wide_eco/views/``, with ``REVISION=wide_eco BUILD=build/wide_eco BASE_BUILD=build/wide``, the mask list among them
 
-A chip that tapes out the base layout changes to the eco revision at the next stepping, and one that tapes out the lp layout changes to the lp_eco revision. The fast grade is for a chip with seven ports on each pipe instead of six, whose clk runs at 1093.75 MHz (914.2 ps). It has no next stepping: the victim-choice ECO has not been applied to it. The wide revision is for a chip whose memory plan gives each bank one 256 x 256 SRAM. It carries the base's victim choice, and its spare cells let that choice be changed later in the metal layers only. Each revision's views go with that revision alone: the netlists, parasitics, timing views and chain lists of the layouts differ, while their abstracts, pins and outline are equal. ``make signoff`` builds all six.
+A chip that tapes out the base layout changes to the eco revision at the next stepping, and one that tapes out the lp layout changes to the lp_eco revision. The fast grade is for a chip with seven ports on each pipe instead of six, whose clk runs at 1093.75 MHz (914.2 ps). It has no next stepping: the victim-choice ECO has not been applied to it. The wide revision is for a chip whose memory plan gives each bank one 256 x 256 SRAM. It carries the base's victim choice, and its spare cells let that choice be changed in the metal layers only, which the wide_eco revision does: a chip that tapes out the wide layout changes to wide_eco at the next stepping with new masks for the metal and via layers alone. Each revision's views go with that revision alone: the netlists, parasitics, timing views and chain lists of the layouts differ, while their abstracts, pins and outline are equal. ``make signoff`` builds all seven.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +78,8 @@ The fast grade keeps the base's pins and pin order, outline, power grid and SRAM
 The wide revision keeps the base's pins and pin order, outline and M8 and M9 straps, and the sign-off command's frozen table checks them against the base's routed database. Its SRAMs are six fakeram7_256x256 in three columns instead of twelve fakeram_256x128 in six, so its rows, lower straps, cells, clock tree and chains are its own, and ``grid_frozen`` does not apply. ``view_dropin`` compares its abstract and timing views with the base's. It runs at 937.5 MHz with the base's constraints, and its netlist, parasitics, timing views and chain list come from ``build/wide/views/``. Its chains on clk hold 746 flip-flops each, the 18 spare flip-flops among them.
 
 The wide revision carries 366 spare cells for the victim-choice change in metal only, all LVT and marked dont_touch: 244 logic gates (INVx1, AND2x2, OR2x2, NOR2x1, NAND2x1, AO21x1, AO32x1, AO221x1, XOR2x2), 47 BUFx2 to isolate the nets that the change taps, 8 delay cells for hold (HB1xp67, HB2xp67), 18 scan flip-flops SDFHx1 on ungated leaves of clk and 49 tie-low cells that hold their inputs. Their instances are named ``spare_GROUP_FUNCTION_N``. They stand in seven groups: ``spare_victim_*`` at the engine's victim-choice registers, near the centre of the middle band, and ``spare_wayW_*`` at the slot selects of way W, by the foot of that way's SRAM column, each way's group with three of the flip-flops (``runs/wide_spares.png``). Their outputs are open, and the spare flip-flops' outputs reach only the next scan input. A change made from them must keep every placed cell, fill included, where it is, and rewires the spares' inputs and outputs in the metal layers; the chains and the clock tree stay as they are.
+
+The wide_eco revision keeps every cell and filler of the wide layout where it is, with its master, and the wide revision's pins, pin order, outline, clock tree, power grid and SRAM places. The sign-off command's frozen table checks ports, pins, pin order, outline, clock tree, base layers and the M8, V8 and M9 layers against the wide revision's routed database, and the own checks ``grid_frozen``, ``route_changes`` and ``view_dropin`` check every supply wire and SRAM, every net's wires and the abstract and timing views against the base's. The masks that change are listed in ``horcajo_em_masks.txt`` among its views, from a comparison of the wide and wide_eco GDS layer by layer: M1 to M7 and V1 to V6, with every layer below M1 and V7, M8, V8 and M9 unchanged (``runs/wide_eco_masks.txt``). The change put 188 of the 366 spare cells to use: 125 gates, the twelve victim pointers on spare flip-flops, 29 buffers on the nets that it taps and 22 repeaters. Their instances keep their spare names (``spare_GROUP_FUNCTION_N``), and ``spare_changes.txt`` of the build folder, the change list, names the pointer that each spare flip-flop holds and every pin that the change moved. The old counter's two flip-flops and 26 gates drive nothing and stay placed, the counter held at 0 by its tied data inputs. The scan chains and the chain list are the wide revision's. The counter and the dead gates now capture constants, so their faults cannot be observed in capture, and a chip's scan patterns for wide_eco must be generated from its own netlist. The timing views differ from the wide revision's by the change's loads on the engine's nets, and the port timing by what ``view_dropin`` lists.
 
 ``view_dropin`` compares, for the abstract, the macro's name, class, size and origin, every pin's direction, use and port shapes by layer, and the obstruction area on each layer, and for each corner's timing view the library's units and conditions, the cells, pins, directions and every pin's arcs by related pin, timing type, sense and condition. These must be equal. The values of the arcs, the pin capacitances and limits and the cell area may differ, and the check lists the largest change of each kind. On the lp build that ``runs/`` record 12 describes, everything that must be equal was equal (273 pins, obstructions on 15 layers, 524 arcs in each corner), and the largest changes, lp less base, were:
 
