@@ -269,6 +269,8 @@ The draw does not reach every fault of the new write path, so eight more mutants
 
 No mutant survived, so the wide revision has no own bench beyond the locked one. CI runs the locked bench and the handshake rules on the wide RTL. ``tests/cases/negative_run.py`` writes configurations for the base's SRAM and limits, so the eight copies took the wide limits and SRAM model by hand.
 
+The wide_eco revision's RTL is the wide revision's with the patches of ``eco/`` applied as well (``make wide-eco-source``), so the locked bench with the locked eco bench patch, the handshake rules, sign-off's gatesim on the wide_eco netlist, coverage and mutants run on it through its design file. Its sign-off run with ``--record`` at 44d76ea passed 16 of 16 bench items with 937.2 Mpps and 91.73% fill at the first drop, 24 of 24 gatesim items on the routed netlist, 100% of lines and branches, and caught 29 of 30 mutants and 19 of 20 control mutants, the survivors being the eco revision's. CI runs the eco bench and the handshake rules on the wide_eco RTL. The change itself is tested by the layout's own checks: the spare check against the change list, route_changes, grid_frozen, the mask list and layout_equivalence, each with a planted fault (runs/ record 16). No bench of its own was added.
+
 Eco bench on the base RTL
 -------------------------
 
