@@ -207,9 +207,9 @@ def main():
             reach[cell_name] = found
         return reach[cell_name]
 
-    # The victim slot gets its own copy of the logic that it shares with the slot selects and the pointers. Its
-    # cone then runs from each way's pointers to the victim-choice registers in one hop, where the shared cells
-    # in each way's group would take it out to that group and back.
+    # With SPARE_SPLIT=victim the victim slot gets its own copy of the logic that it shares with the slot selects
+    # and the pointers, so that its cone runs from each way's pointers to the victim-choice registers in one hop.
+    # On the wide layout the copy needs more NAND2x1 and XOR2x2 than the layout holds, so it is off by default.
     victim_outputs = {net for (kind, net), way in endpoint_way.items() if kind == "output" and way == "victim"}
     victim_cone = {name for name in logic if "victim" in reached(name)}
     shared = {name for name in victim_cone if reached(name) - {"victim"}} if split_victim else set()
