@@ -394,11 +394,12 @@ Not run or not checked
 - Six nets outside the change were ripped up and routed again by the router, one of them a relocation loop net.
   Holding other nets' wires fixed was not tried, since fixed wires stall the router on this machine.
 - The change was not tried on the lp or fast layouts, which have no spares.
-- The whole ``make signoff`` of the seven revisions, and the comparison of the six released revisions with release
-  1.4's builds, are not run yet. Of the shared files, ``flow/settings.tcl``, ``flow/finish.tcl``, ``flow/gds.py``,
-  ``tools/synth.tcl`` and the own checks changed only for wide_eco. The wide revision's build that this record
-  starts from was made by make with this job's scripts, and was not compared with release 1.4's build, which this
-  machine no longer holds.
+- The whole ``make signoff`` of the seven revisions has not been run. Of the shared files, ``flow/settings.tcl``,
+  ``flow/finish.tcl``, ``flow/gds.py``, ``tools/synth.tcl`` and the own checks changed only for wide_eco. The six
+  released revisions built by make at commit f931a6d, with THREADS=8, have a final DEF, netlist, chain list, SPEF,
+  LEF, netlist view, three timing views and written constraints byte-equal to a build by make at 63f5d8a, release
+  1.4's commit, made beside it on this machine, and a GDS with no layer that differs (``scripts/mask_list.py``; the
+  files differ in the GDS header's date). The wide build that this record starts from is that build.
 - CI's dry run at 731ce69 with an empty HOME passed 12 of 12 steps in 859 s with the wide_eco bench step (108 s), an
   equivalence run beside it on one core. The estimate before the step was added was about 1,640 s, from the 1,442 s
   at b28012a, and the machine ran the same steps faster this time.
