@@ -400,6 +400,6 @@ Not run or not checked
   LEF, netlist view, three timing views and written constraints byte-equal to a build by make at 63f5d8a, release
   1.4's commit, made beside it on this machine, and a GDS with no layer that differs (``scripts/mask_list.py``; the
   files differ in the GDS header's date). The wide build that this record starts from is that build.
-- CI's dry run at 731ce69 with an empty HOME passed 12 of 12 steps in 859 s with the wide_eco bench step (108 s), an
-  equivalence run beside it on one core. The estimate before the step was added was about 1,640 s, from the 1,442 s
+- CI's dry run at bf750cc with an empty HOME, alone on the machine, passed 12 of 12 steps in 664 s with the wide_eco
+  bench step (88 s); at 731ce69, with an equivalence run beside it on one core, 859 s. The estimate before the step was added was about 1,640 s, from the 1,442 s
   at b28012a, and the machine ran the same steps faster this time.
