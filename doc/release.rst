@@ -8,7 +8,7 @@ Release 1.5 is to add the wide_eco revision, the eco revision's victim choice ma
 
 The wide_eco revision is not signed off. Its sign-off run with ``--record`` at 44d76ea gave SIGNOFF OPEN: 28 checks pass, every own check passes, and the sign-off equivalence is open, listed in ``tb/pending`` with a reason that starts with 'tool:', because it leaves 60 registers of the transform cones undecided between the wide layout's synthesis and the resynthesis of the wide_eco RTL. The own check layout_equivalence proves the routed netlist equal to that synthesized netlist. ``make signoff`` runs wide_eco without ``--release`` and prints its SIGNOFF OPEN verdict.
 
-The spare plan held enough of every function in total, but not where the change needs them. The victim-choice group holds a seventh of each function while 75 of the 125 gates of the change belong there, so 71 gates borrow from other groups, and the groups of ways 0 and 1 and the victim-choice group used up their AND2x2, AO32x1, BUFx2, NAND2x1 and XOR2x2. Nets that reach every way's group needed 22 repeaters from free x2 spares beside the 29 tap buffers, which the plan did not count, and the timed mapping needed 12 OR2x2 where the layout holds 9. The change's worst path, +90.4 ps at sign-off, crosses between groups five times.
+The spare plan held enough of every function in total, but not where the change needs them. The victim-choice group holds a seventh of each function while 75 of the 125 gates of the change belong there, so 71 gates borrow from other groups, and the groups of ways 0 and 1 and the victim-choice group used up their AND2x2, AO32x1, BUFx2, NAND2x1 and XOR2x2. Nets that reach every way's group needed 22 repeaters from free x2 spares beside the 29 tap buffers, which the plan did not count, and the timed mapping needed 12 OR2x2 where the layout holds 9. The change's worst path, +90.4 ps at sign-off, crosses between groups six times.
 
 Release 1.4
 -----------
