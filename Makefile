@@ -438,19 +438,29 @@ eco-bench-on-base:
 	    { echo "eco-bench-on-base: the runs did not end as expected"; exit 1; }
 	@echo "eco-bench-on-base: the victim test and high_fill fail on the base RTL, the other runs pass"
 
-# The eco bench's victim and high_fill runs on routed netlists by sign-off gatesim: on the lp revision's, whose victim
-# choice is the base's, both fail from every start, and on the lp_eco revision's both pass.
+# The eco bench's victim and high_fill runs on routed netlists by sign-off gatesim: on the lp and wide revisions',
+# whose victim choice is the base's, both fail from every start, and on the lp_eco and wide_eco revisions' both pass.
+# The wide pair runs on the wide_eco sources, with the wide limits and the 256 x 256 SRAM's model.
 ECO_NETLIST_lp := --fail test=chains,then=victim --fail test=high_fill
 ECO_NETLIST_lp_eco :=
+ECO_NETLIST_wide := $(ECO_NETLIST_lp)
+ECO_NETLIST_wide_eco :=
+ECO_NETLIST_SOURCE = $(if $(filter wide%,$*),wide-eco-source WIDE_ECO_SOURCE,eco-source ECO_SOURCE)
+ECO_NETLIST_CONFIG = $(if $(filter wide%,$*),--limits signoff/$(DESIGN)_wide.limits.toml \
+    --configuration signoff/$(DESIGN)_wide.toml)
 
-.PHONY: eco-bench-on-lp eco-bench-on-netlist-lp eco-bench-on-netlist-lp_eco
+.PHONY: eco-bench-on-lp eco-bench-on-wide eco-bench-on-netlist-lp eco-bench-on-netlist-lp_eco \
+    eco-bench-on-netlist-wide eco-bench-on-netlist-wide_eco
 eco-bench-on-lp: eco-bench-on-netlist-lp eco-bench-on-netlist-lp_eco
+eco-bench-on-wide: eco-bench-on-netlist-wide eco-bench-on-netlist-wide_eco
 
-eco-bench-on-netlist-lp eco-bench-on-netlist-lp_eco: eco-bench-on-netlist-%:
+eco-bench-on-netlist-lp eco-bench-on-netlist-lp_eco eco-bench-on-netlist-wide eco-bench-on-netlist-wide_eco: \
+    eco-bench-on-netlist-%:
 	@rm -rf $(NEGATIVE)/eco_on_$*
-	@$(MAKE) --no-print-directory eco-source ECO_SOURCE=$(NEGATIVE)/eco_on_$*/source
+	@$(MAKE) --no-print-directory $(ECO_NETLIST_SOURCE)=$(NEGATIVE)/eco_on_$*/source
 	@$(NEGATIVE_RUN) config $(NEGATIVE)/eco_on_$*/source $(NEGATIVE)/eco_on_$*/signoff.toml --name $(DESIGN)-eco-on-$* \
-	    --run +test=chains --run +test=high_fill --netlist build/$*/final.v --layout build/$*/final.def
+	    --run +test=chains --run +test=high_fill --netlist build/$*/final.v --layout build/$*/final.def \
+	    $(ECO_NETLIST_CONFIG)
 	@signoff run $(NEGATIVE)/eco_on_$*/signoff.toml --only design,gatesim --out $(NEGATIVE)/eco_on_$*/signoff \
 	    -j $(THREADS) > $(NEGATIVE)/eco_on_$*/signoff.log 2>&1; grep "^SIGNOFF" $(NEGATIVE)/eco_on_$*/signoff.log; \
 	    $(NEGATIVE_RUN) verdict $(NEGATIVE)/eco_on_$*/signoff --netlists $(ECO_NETLIST_$*) || \

@@ -9,7 +9,8 @@ LIMITS = "signoff/horcajo_em.limits.toml"
 CONFIGURATION = "signoff/horcajo_em.toml"
 
 
-# configuration for a patched copy of the sources, with the specification's limits and the SRAM model
+# configuration for a patched copy of the sources, with the specification's limits and the SRAM model, or with
+# another revision's limits and SRAM models where --limits and --configuration name them
 def write_config(arguments):
     design_file = Path(arguments.source) / "design.json"
     design = json.loads(design_file.read_text())
@@ -20,8 +21,8 @@ def write_config(arguments):
         design["bench"]["plusargs"] = chosen
         design_file.write_text(json.dumps(design, indent=2) + "\n")
 
-    lines = [f'include = ["{LIMITS}"]', f'design = "{design_file}"', f'name = "{arguments.name}"']
-    for macro in tomllib.loads(Path(CONFIGURATION).read_text())["macro"]:
+    lines = [f'include = ["{arguments.limits}"]', f'design = "{design_file}"', f'name = "{arguments.name}"']
+    for macro in tomllib.loads(Path(arguments.configuration).read_text())["macro"]:
         models = ", ".join(f'"{model}"' for model in macro["model"])
         lines += ["", "[[macro]]", f'name = "{macro["name"]}"', f"model = [{models}]"]
     if arguments.netlist:
@@ -140,6 +141,8 @@ def main():
     config.add_argument("--run", action="append", default=[])
     config.add_argument("--netlist", help="routed netlist for gatesim, with --layout")
     config.add_argument("--layout", help="its DEF")
+    config.add_argument("--limits", default=LIMITS, help="limits file that the configuration includes")
+    config.add_argument("--configuration", default=CONFIGURATION, help="configuration whose SRAM models it takes")
     verdict = commands.add_parser("verdict")
     verdict.add_argument("out")
     verdict.add_argument("--fail", action="append", default=[])
