@@ -516,7 +516,7 @@ The plan of the metal-only ECO on the wide revision (the specification's section
      - A shared script or setting changed for wide_eco moves the released databases, and the frozen table, grid_frozen and the mask list then compare against a wide revision that is not the released one.
      - high
      - The change touches shared files only by revision: the wide_eco flag in ``flow/settings.tcl``, the fill that ``flow/finish.tcl`` skips for wide_eco alone, and the SRAM choice of ``flow/gds.py``, ``tools/synth.tcl`` and the own checks. The release run rebuilds the six released revisions and compares them with the builds of the release before.
-     - The six released revisions built at f931a6d, equal to a build at 63f5d8a in DEF, netlist, SPEF, chain list and views, and in every GDS layer (runs/ record 16). The release run's comparison.
+     - The six released revisions built at f931a6d, equal to a build at 63f5d8a in DEF, netlist, SPEF, chain list and views, and in every GDS layer (runs/ record 16). The release run at 49fafe5 rebuilt the six to the same files and GDS layers as a rebuild at 63f5d8a (runs/ record 16).
    * - R13
      - Ties between spares at equal distance, the iteration order of sets and the router's threads could make two builds keep different passes and masks.
      - medium

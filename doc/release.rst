@@ -1,14 +1,48 @@
 Releases
 ========
 
-Release 1.5, in preparation
----------------------------
+Release 1.5
+-----------
 
-Release 1.5 is to add the wide_eco revision, the eco revision's victim choice made on the wide revision's routed database from its spare cells in the metal and via layers only (the specification, section "Metal-only ECO on the wide revision"; runs/ record 16). It has not been made: the whole ``make signoff`` of the seven revisions has not been run, and nothing in it is signed off yet. The six released revisions stay as release 1.4 delivered them, and a build of each at f931a6d equals a build at 63f5d8a.
+Release 1.5 adds the wide_eco revision, the eco revision's victim choice made on the wide revision's routed database from its spare cells in the metal and via layers only, with every cell and filler of the wide layout kept in its master, place and orientation (the specification, section "Metal-only ECO on the wide revision"; runs/ record 16). The base, eco, lp, lp_eco, fast and wide revisions stay as released. ``make signoff THREADS=8 SIGNOFF_CORES=10`` from an empty build folder at commit 49fafe5, in a fresh clone beside the project's folder, built the seven revisions in 117 minutes and gave SIGNOFF PASS (--release) for the base, the eco, the lp, the lp_eco, the fast and the wide revision, with every own check passing but the lp revision's full-load power, which stays open and listed in ``tb/pending``. Each of the six passed the lock comparison and its record check.
 
-The wide_eco revision is not signed off. Its sign-off run with ``--record`` at 44d76ea gave SIGNOFF OPEN: 28 checks pass, every own check passes, and the sign-off equivalence is open, listed in ``tb/pending`` with a reason that starts with 'tool:', because it leaves 60 registers of the transform cones undecided between the wide layout's synthesis and the resynthesis of the wide_eco RTL. The own check layout_equivalence proves the routed netlist equal to that synthesized netlist. ``make signoff`` runs wide_eco without ``--release`` and prints its SIGNOFF OPEN verdict.
+The wide_eco revision is delivered but not signed off. Run without ``--release``, it gave SIGNOFF OPEN: 29 checks pass, the lock and the record check among them (22 of 22 against the figures of its run with ``--record`` at 44d76ea), and the sign-off equivalence is open after 860 s, listed in ``tb/pending`` with a reason that starts with 'tool:'. The equivalence leaves the next states of the same 60 registers of the transform cones (value_bucket and value_quotient of the update engine) undecided between the wide layout's synthesis and the resynthesis of the wide_eco RTL, as at 44d76ea. Every own check of wide_eco passes, among them layout_equivalence, which proves the routed netlist equal to that synthesized netlist with the team's equivalence checker and stands in for the open item, and the mask list, which finds M1 to M7 and V1 to V6 changed and every layer below M1 and M8, V8 and M9 the wide revision's.
 
-The spare plan held enough of every function in total, but not where the change needs them. The victim-choice group holds a seventh of each function while 75 of the 125 gates of the change belong there, so 71 gates borrow from other groups, and the groups of ways 0 and 1 and the victim-choice group used up their AND2x2, AO32x1, BUFx2, NAND2x1 and XOR2x2. Nets that reach every way's group needed 22 repeaters from free x2 spares beside the 29 tap buffers, which the plan did not count, and the timed mapping needed 12 OR2x2 where the layout holds 9. The change's worst path, +90.4 ps at sign-off, crosses between groups six times.
+The six released revisions' final DEF, netlist, chain list, SPEF, LEF, netlist view, three timing views and written constraints are byte-equal to those of a rebuild by make at 63f5d8a, release 1.4's commit, from an empty build folder on the same machine, and no layer of their GDS differs (``scripts/mask_list.py``; the files differ in the GDS header's date). The six revisions are signed off at 49fafe5, which holds the release's commits, the 22 from 23a3886 to 49fafe5. The later commit 435e397 adds ``make eco-bench-on-wide``, outside ``make signoff`` and CI, whose eco bench runs fail on the wide revision's netlists and pass on the wide_eco revision's, and the commits after it change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The wide_eco sources: a copy of the RTL, bench and design file with the wide patch and the patches of ``eco/`` applied (``make wide-eco-source``), synthesized with the 256 x 256 SRAM
+     - the Makefile (``REVISION=wide_eco``), ``tools/synth.tcl``, ``tools/equivalence.tcl``
+   * - The wide top configuration takes its variant's design and frozen table from a file of its own: wide by default, with its name and figures unchanged, and wide_eco frozen against the wide revision's routed database (ports, pins, pin order, outline, clock tree and base layers, M8, V8 and M9), with no cell added, removed, moved or resized as a goal
+     - ``signoff/horcajo_em_wide.toml``, ``signoff/horcajo_em_wide_wide.toml``, ``signoff/horcajo_em_wide_wide_eco.toml``
+   * - The patch from the routed wide netlist, mapped onto the LVT spare functions that the layout holds, with barred functions, timed against the taps' arrivals on the wide layout; the mapped patch proved equal to the synthesized patch, with its repeaters
+     - ``tools/spare_map.tcl``, ``flow/report_tap_times.tcl``, ``tools/tools.mk``
+   * - The assignment of each mapped cell, tap buffer and repeater to a placed spare, by group and then by place over six timed passes, with a charge for wire beyond a driver's reach
+     - ``flow/spare_assign.py``, ``flow/spare_passes.sh``
+   * - The metal-only change on the routed wide database: used spares cut from their ties and wired, the slot selects and victim_slot rewired, the old counter's inputs tied, and only the touched nets routed again, with every cell and filler kept and no fill step; the synthesized netlist named after the spare pointers; the paths through the changed nets
+     - ``flow/spare_eco.tcl``, ``flow/synth_names.py``, ``flow/report_spare_paths.tcl``, ``flow/finish.tcl``, ``flow/settings.tcl``, ``flow/gds.py``
+   * - Own checks of the metal-only change, each with planted faults: spares against the change list, route_changes, layout_equivalence, grid_frozen against the wide layout, the mask list among the views, and idle_power with the counter freed; the spare picture
+     - ``scripts/spares.py``, ``scripts/spares.tcl``, ``scripts/route_changes.py``, ``scripts/layout_equivalence.py``, ``scripts/mask_list.py``, ``tools/layout_equivalence.tcl``, ``tests/cases/``, ``flow/picture_spares.tcl``
+   * - CI runs the locked bench with the eco patch and the handshake rules on the wide_eco RTL
+     - ``scripts/ci.sh``
+   * - The plan of the metal-only change and its review (R1 to R21)
+     - the specification (Metal-only ECO on the wide revision), the design review
+   * - Figures of the wide_eco revision: setup +90.4 ps, relocation loop +143.3 ps, hold +0.5 ps, 937.2 Mpps, SLVT 4.9%, drop 1.89%, 9.03 mW and 1.13 mW (12.6%), no cell added, removed, moved or resized, 285 nets routed again, +9,648 um of wire, 188 spares used
+     - runs/ record 16
+
+What the release does not settle:
+
+- The wide_eco revision's sign-off equivalence is open on 60 transform registers. It stayed undecided with the pointers named as their spares, with patience 6, with a resynthesis whose operators follow the wide's, and in this release run. The rtl check passes, with 426 compare points resting on its random runs.
+- The spare plan held enough of every function in total, but not where the change needs them. The victim-choice group holds a seventh of each function while 75 of the 125 gates of the change belong there, so 71 gates borrow from other groups. Nets that reach every way's group needed 22 repeaters from free x2 spares beside the 29 tap buffers, which the plan did not count, and the timed mapping needed 12 OR2x2 where the layout holds 9, so OR2x2 is barred from the mapping. The change's worst path, +90.4 ps at sign-off, crosses between groups six times.
+- Six nets outside the change were ripped up and routed again, one of them a relocation loop net (the loop kept +143.3 ps).
+- The old victim counter's two flip-flops and the gates that fed the old selects stay placed with their inputs tied; in capture they drive nothing that scan can observe. The eight spare delay cells are unused.
+- The wide revision's hold is thinnest at the ring inputs (+0.5 ps at FF in wide_eco).
+- A first whole run at 49fafe5, from a clone outside the project's folder, gave the same seven verdicts and own checks with the lock comparison not applicable, as the sign-off command found no locked files from that folder; the release run was made again from a clone beside the project's folder, where each revision passed the lock comparison.
+- The items that release 1.4 leaves open are unchanged, among them the lp revision's full-load power, listed in ``tb/pending``.
 
 Release 1.4
 -----------

@@ -267,9 +267,9 @@ The draw does not reach every fault of the new write path, so eight more mutants
      - caught
      - every run but snapshot_reset and registers
 
-No mutant survived, so the wide revision has no own bench beyond the locked one. CI runs the locked bench and the handshake rules on the wide RTL. ``tests/cases/negative_run.py`` writes configurations for the base's SRAM and limits, so the eight copies took the wide limits and SRAM model by hand.
+No mutant survived, so the wide revision has no own bench beyond the locked one. CI runs the locked bench and the handshake rules on the wide RTL. ``tests/cases/negative_run.py`` wrote configurations for the base's SRAM and limits only until release 1.5, so the eight copies took the wide limits and SRAM model by hand.
 
-The wide_eco revision's RTL is the wide revision's with the patches of ``eco/`` applied as well (``make wide-eco-source``), so the locked bench with the locked eco bench patch, the handshake rules, sign-off's gatesim on the wide_eco netlist, coverage and mutants run on it through its design file. Its sign-off run with ``--record`` at 44d76ea passed 16 of 16 bench items with 937.2 Mpps and 91.73% fill at the first drop, 24 of 24 gatesim items on the routed netlist, 100% of lines and branches, and caught 29 of 30 mutants and 19 of 20 control mutants, the survivors being the eco revision's. CI runs the eco bench and the handshake rules on the wide_eco RTL. The change itself is tested by the layout's own checks: the spare check against the change list, route_changes, grid_frozen, the mask list and layout_equivalence, each with a planted fault (runs/ record 16). No bench of its own was added.
+The wide_eco revision's RTL is the wide revision's with the patches of ``eco/`` applied as well (``make wide-eco-source``), so the locked bench with the locked eco bench patch, the handshake rules, sign-off's gatesim on the wide_eco netlist, coverage and mutants run on it through its design file. Its sign-off run with ``--record`` at 44d76ea passed 16 of 16 bench items with 937.2 Mpps and 91.73% fill at the first drop, 24 of 24 gatesim items on the routed netlist, 100% of lines and branches, and caught 29 of 30 mutants and 19 of 20 control mutants, the survivors being the eco revision's. CI runs the eco bench and the handshake rules on the wide_eco RTL. The change itself is tested by the layout's own checks: the spare check against the change list, route_changes, grid_frozen, the mask list and layout_equivalence, each with a planted fault (runs/ record 16). No bench of its own was added. ``make eco-bench-on-wide`` shows that the metal-only change changes the wide layout's function, as ``make eco-bench-on-lp`` does for the lp layout: it runs the eco bench's victim and high_fill runs through gatesim on the wide_eco sources, with the wide limits and the 256 x 256 SRAM's model, with the wide revision's final netlist as both netlists of a configuration of its own, and then with the wide_eco revision's. On the builds of the first release run at 49fafe5 both runs failed from every start on both of the wide revision's netlists and passed on both of the wide_eco revision's, so the target passed (321 and 328 s of gatesim at four threads). It is not part of CI.
 
 Eco bench on the base RTL
 -------------------------

@@ -376,6 +376,45 @@ Paths
      - +2.0
      - A spare delay cell of way 2's group, if a later change thins it
 
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_CORES=10`` from an empty build folder at commit 49fafe5, in a fresh clone beside
+the project's folder, took 117 minutes and gave:
+
+::
+
+    revision base: SIGNOFF PASS horcajo_em, own checks pass
+    revision eco: SIGNOFF PASS horcajo_em-eco, own checks pass
+    revision lp: SIGNOFF PASS horcajo_em-lp, own checks pass, with open items listed in tb/pending
+    revision lp_eco: SIGNOFF PASS horcajo_em-lp-eco, own checks pass
+    revision fast: SIGNOFF PASS horcajo_em_fast, own checks pass
+    revision wide: SIGNOFF PASS horcajo_em_wide, own checks pass
+    revision wide_eco: SIGNOFF OPEN horcajo_em_wide-eco (not signed off), own checks pass
+
+Each of the six released revisions passed the lock comparison and its record check (21 of 21 items for the base,
+lp, fast and wide revisions, 22 of 22 for the eco and lp_eco revisions). The wide_eco revision passed 29 checks,
+the lock and its record check among them (22 of 22 against the figures of the run with ``--record`` at 44d76ea),
+and left the equivalence open on the same 60 registers, after 860 s (825 s in the first run below). Its own
+checks gave the figures above again: 188 spares wired as the change list gives, 129 still tied and open; 279 nets
+of the change routed again, 6 others ripped up, no clock net changed, +9,648 um of wire; M1 to M7 and V1 to V6
+changed and no other layer; idle 1.13 mW of 9.03 mW (12.6%). The spare_eco stage printed the same figures as in
+the builds above (setup through the changed nets +78.4 ps, slew 287.4 ps).
+
+A first whole run at 49fafe5, from a clone outside the project's folder, took 114 minutes and gave the same seven
+verdicts and own checks, with the lock comparison not applicable there, as the sign-off command found no locked
+files from that folder; the run above was made for that reason. The builds of release 1.4's run were not kept on this machine, so
+release 1.4 was built again by make at 63f5d8a from an empty build folder (base, eco, lp, lp_eco, fast and wide,
+to views, at four threads) beside the first run. The six released revisions of both runs at 49fafe5 have a final
+DEF, netlist, chain list, SPEF, LEF, netlist view, three timing views, written constraints and views' copies of the
+constraints byte-equal to that rebuild's, 15 files each, and a GDS with no layer that differs
+(``scripts/mask_list.py``).
+
+``make eco-bench-on-wide`` at 435e397, on the wide and wide_eco builds of the first run, ran the eco bench's victim
+and high_fill runs through gatesim with the wide revision's final netlist as both netlists, where both failed from
+every start (4 of 4 items failed, as the target expects), and with the wide_eco revision's, where both passed (4 of
+4), so the target passed.
+
 Pictures
 --------
 
@@ -394,12 +433,8 @@ Not run or not checked
 - Six nets outside the change were ripped up and routed again by the router, one of them a relocation loop net.
   Holding other nets' wires fixed was not tried, since fixed wires stall the router on this machine.
 - The change was not tried on the lp or fast layouts, which have no spares.
-- The whole ``make signoff`` of the seven revisions has not been run. Of the shared files, ``flow/settings.tcl``,
-  ``flow/finish.tcl``, ``flow/gds.py``, ``tools/synth.tcl`` and the own checks changed only for wide_eco. The six
-  released revisions built by make at commit f931a6d, with THREADS=8, have a final DEF, netlist, chain list, SPEF,
-  LEF, netlist view, three timing views and written constraints byte-equal to a build by make at 63f5d8a, release
-  1.4's commit, made beside it on this machine, and a GDS with no layer that differs (``scripts/mask_list.py``; the
-  files differ in the GDS header's date). The wide build that this record starts from is that build.
+- Of the shared files, ``flow/settings.tcl``, ``flow/finish.tcl``, ``flow/gds.py``, ``tools/synth.tcl`` and the own
+  checks changed only for wide_eco; the release run above rebuilt the six released revisions to the same files.
 - CI's dry run at bf750cc with an empty HOME, alone on the machine, passed 12 of 12 steps in 664 s with the wide_eco
   bench step (88 s); at 731ce69, with an equivalence run beside it on one core, 859 s. The estimate before the step was added was about 1,640 s, from the 1,442 s
   at b28012a, and the machine ran the same steps faster this time.
