@@ -648,6 +648,8 @@ EQUIVALENCE_LAYOUT = LAYOUT_EQUIVALENCE="$(LAYOUT_EQUIVALENCE)" $(call own_check
 # the wide_eco revision's wires against the wide revision's, and its spares against its change list
 ROUTE_CHANGES = $(call own_check,$(OWN_CHECKS),route_changes.py) $(BASE_BUILD)/final.def $(BUILD)/final.def \
                 $(BUILD)/spare_changes.txt
+# the learn port across core resets, on the revision's RTL and on its routed netlist
+LEARN_RESET = $(call own_check,$(OWN_CHECKS),learn_reset.py)
 SPARE_CHANGES = $(if $(filter wide_eco,$(REVISION)),$(BUILD)/spare_changes.txt)
 SPARES = SPARE_REPORT="$(SPARE_REPORT)" $(call own_check,$(OWN_CHECKS),spares.py) $(BUILD)/final.odb $(BUILD)/scan_chains.txt \
          $(SPARE_CHANGES)
@@ -699,6 +701,32 @@ spare-cells: finish
 handshake-rules:
 	@$(HANDSHAKE_RULES)
 
+.PHONY: learn-reset learn-reset-rtl learn-reset-fault
+learn-reset: finish
+	@$(LEARN_RESET) $(BUILD)/final.v
+
+# RTL only, from the sources that make eco-source, wide-source or wide-eco-source leave for the patched revisions
+learn-reset-rtl:
+	@$(LEARN_RESET)
+
+# The check must fail on a copy of the RTL whose ready register is cleared by the core reset alone, and must fail,
+# not pass, on missing sources.
+LEARN_RESET_FAULT := $(FAULTS)/learn_ready_late
+learn_reset_on = BUILD_DIR=$(BUILD) CHECK_DIR=$(FAULTS) RTL_FILES="$(1)" THREADS=$(THREADS) \
+                 FOUR_STATE_SIM="$(FOUR_STATE_SIM)" python3 scripts/learn_reset.py
+learn-reset-fault:
+	@$(MAKE) --no-print-directory eco-source ECO_PATCHES=tests/cases/learn_ready_late.patch ECO_SOURCE=$(LEARN_RESET_FAULT)
+	@files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	    $(LEARN_RESET_FAULT)/design.json); \
+	$(call learn_reset_on,$$files) > $(FAULTS)/learn_reset.log 2>&1; status=$$?; cat $(FAULTS)/learn_reset.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^CHECK learn_reset FAIL" $(FAULTS)/learn_reset.log || \
+	    grep -q "^CHECK learn_reset FAIL cannot run" $(FAULTS)/learn_reset.log; then \
+	    echo "learn_reset missed its planted fault"; exit 1; fi
+	@if $(call learn_reset_on,$(FAULTS)/missing.sv) > $(FAULTS)/learn_reset_missing.log 2>&1 || \
+	    ! grep -q "^CHECK learn_reset FAIL cannot run" $(FAULTS)/learn_reset_missing.log; then \
+	    cat $(FAULTS)/learn_reset_missing.log; echo "learn_reset did not fail on missing sources"; exit 1; fi
+	@echo "learn-reset-fault: the check failed on the late ready register and on missing sources"
+
 # A check that fails only by bars that tb/pending lists for this revision is open, not failed. Its rows are keyed
 # by the revision's name (lp:idle_power:full_load), since the sign-off command takes a row keyed by its own
 # configuration's name for one of its checks.
@@ -717,6 +745,7 @@ own-checks: views
 	$(call barred_check,$(IDLE_POWER),idle_power) \
 	$(call barred_check,$(HOLD_BUFFERS),hold_buffers) \
 	$(HANDSHAKE_RULES) || status=1; \
+	$(LEARN_RESET) $(BUILD)/final.v || status=1; \
 	$(if $(filter eco lp lp_eco fast wide_eco,$(REVISION)),$(GRID_FROZEN) || status=1;) \
 	$(if $(filter $(ECO_REVISIONS),$(REVISION)),$(FROZEN_EXCEPT) || status=1;) \
 	$(if $(filter lp lp_eco fast wide wide_eco,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
@@ -832,6 +861,7 @@ check-faults: views
 	$(call planted,idle_power,DESIGN_FILE=$(POWER_DESIGN_JSON) $(call own_check,$(FAULTS),idle_power.py) $(FAULTS)/counter_at_idle.v \
 	    $(BUILD)/views/$(DESIGN).spef,idle_power.py))
 	@$(MAKE) --no-print-directory hold-buffers-fault
+	@$(MAKE) --no-print-directory learn-reset-fault
 	$(if $(filter wide wide_eco,$(REVISION)),@$(MAKE) --no-print-directory spares-fault)
 	$(if $(filter wide_eco,$(REVISION)),@$(MAKE) --no-print-directory grid-frozen-fault route-changes-fault mask-list-fault \
 	    layout-equivalence-fault)

@@ -42,6 +42,7 @@ module horcajo_em
 );
 
   logic core_reset;
+  logic core_reset_early;
   logic mgmt_reset;
 
   logic lookup_enable;
@@ -141,18 +142,22 @@ module horcajo_em
   assign scan_out = '0;
 
   // resets
-  reset_sync u_core_reset (
-    .clk       (clk),
-    .reset_n_in(rst_n),
-    .scan_mode (scan_mode),
-    .reset_out (core_reset)
+  reset_sync #(
+    .EARLY_OUTPUT(1'b1)
+  ) u_core_reset (
+    .clk            (clk),
+    .reset_n_in     (rst_n),
+    .scan_mode      (scan_mode),
+    .reset_out      (core_reset),
+    .reset_early_out(core_reset_early)
   );
 
   reset_sync u_mgmt_reset (
-    .clk       (mgmt_clk),
-    .reset_n_in(mgmt_rst_n),
-    .scan_mode (scan_mode),
-    .reset_out (mgmt_reset)
+    .clk            (mgmt_clk),
+    .reset_n_in     (mgmt_rst_n),
+    .scan_mode      (scan_mode),
+    .reset_out      (mgmt_reset),
+    .reset_early_out()
   );
 
   // lookup pipeline
@@ -288,6 +293,7 @@ module horcajo_em
   learn_queue u_queue (
     .clk           (clk),
     .core_reset    (core_reset),
+    .ready_reset   (core_reset_early),
     .scan_en       (scan_en),
     .learn_valid   (learn_valid),
     .learn_op      (learn_op),

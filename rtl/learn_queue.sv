@@ -3,6 +3,7 @@ module learn_queue
 (
   input  logic                    clk,
   input  logic                    core_reset,
+  input  logic                    ready_reset,
   input  logic                    scan_en,
   input  logic                    learn_valid,
   input  logic                    learn_op,
@@ -70,9 +71,17 @@ module learn_queue
   assign head_load = head_from_store | head_from_input;
   assign store_write = input_valid_q & !head_from_input;
 
+  // ready_reset rises one edge ahead of core_reset, so learn_ready is already 0 at the edge that clears the queue
+  always_ff @(posedge clk) begin
+    if (ready_reset | core_reset) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= learn_enable & !full_next & !software_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      ready_q <= 1'b0;
       software_slot_q <= 1'b0;
       input_valid_q <= 1'b0;
       level_q <= '0;
@@ -81,7 +90,6 @@ module learn_queue
       write_select_q <= STORE_DEPTH'(1);
       read_select_q <= STORE_DEPTH'(1);
     end else begin
-      ready_q <= learn_enable & !full_next & !software_next;
       software_slot_q <= software_next;
       input_valid_q <= input_load;
       level_q <= level_q + 5'(input_load) - 5'(head_pop);

@@ -1,8 +1,11 @@
-module reset_sync (
+module reset_sync #(
+  parameter bit EARLY_OUTPUT = 1'b0
+) (
   input  logic clk,
   input  logic reset_n_in,
   input  logic scan_mode,
-  output logic reset_out
+  output logic reset_out,
+  output logic reset_early_out
 );
 
   logic first_q;
@@ -44,5 +47,23 @@ module reset_sync (
     .B2(released),
     .Y (reset_out)
   );
+
+  // The same reset from the third stage, one edge ahead of reset_out, for a port's ready register, which must be 0
+  // at the edge where reset_out first clears the logic behind the port.
+  if (EARLY_OUTPUT) begin : gen_early
+    logic early_released;
+
+    assign early_released = !third_q;
+
+    AO22x1_ASAP7_75t_R u_early_bypass (
+      .A1(scan_mode),
+      .A2(reset_in),
+      .B1(functional),
+      .B2(early_released),
+      .Y (reset_early_out)
+    );
+  end else begin : gen_no_early
+    assign reset_early_out = 1'b0;
+  end
 
 endmodule
