@@ -43,13 +43,64 @@ if {$first_markers ne "NULL"} {
 global_route -congestion_iterations $route_iterations -congestion_report_file $build/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 
-# no overflow before detailed routing
-set overflow 0
-if {[file exists $build/reports/global_route_congestion.rpt]} {
-    set channel [open $build/reports/global_route_congestion.rpt]
-    set overflow [regexp -all {violation type} [read $channel]]
-    close $channel
+# Edges still over their adjusted capacity, with free tracks, came from dense logic in the channel between a
+# bank column's pins and the next column. The cells within a gcell of such an edge get a site of padding on each
+# side and are legalized again, and the block is routed again, for at most three rounds.
+proc congested_boxes {report} {
+    set boxes {}
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $channel]] {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+        close $channel
+    }
+    return $boxes
 }
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gcell_margin 0.6
+set report $build/reports/global_route_congestion.rpt
+for {set round 1} {$round <= 3 && [llength [congested_boxes $report]] > 0} {incr round} {
+    set padded {}
+    foreach box [congested_boxes $report] {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {($x0 - $gcell_margin) * $dbu}]
+        set y0 [expr {($y0 - $gcell_margin) * $dbu}]
+        set x1 [expr {($x1 + $gcell_margin) * $dbu}]
+        set y1 [expr {($y1 + $gcell_margin) * $dbu}]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            set cell [$inst getBBox]
+            if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+                lappend padded $inst
+            }
+        }
+    }
+    set padded [lsort -unique $padded]
+    puts "global route: round $round, [llength [congested_boxes $report]] edges over capacity, [llength $padded] cells padded"
+    foreach inst $padded {
+        dpl::set_padding_inst $inst 1 1
+    }
+    detailed_placement
+    foreach inst $padded {
+        dpl::set_padding_inst $inst 0 0
+    }
+    check_placement -verbose
+    file delete $report
+    set markers [$block findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    global_route -congestion_iterations $route_iterations -congestion_report_file $report
+    estimate_parasitics -global_routing
+}
+
+# no overflow before detailed routing
+set overflow [llength [congested_boxes $report]]
 if {$overflow} {
     error "global route: $overflow gcell edges over their capacity, see $build/reports/global_route_congestion.rpt"
 }
