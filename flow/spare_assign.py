@@ -359,7 +359,7 @@ def main():
         if net in driver and driver[net][0] in registers:
             return start[assigned[driver[net][0]]]["pins"]["QN"]
         name = re.sub(r"[^A-Za-z0-9_]", "_", net)
-        return name if name.startswith("eco_") else f"eco_{name}"
+        return name if name.startswith("eco_") else f"eco_map_{name}"
 
     # A net's slew above 250 ps at SS adds one for each 10 ps.
     weights = {}
@@ -579,16 +579,22 @@ def main():
     # nets after the change
     start_nets = set(net_pins)
 
-    def new_net(net):
+    # The patch's own nets keep their eco_ names and the mapping's nets take eco_map_, so that a mapped net such
+    # as _19457_ cannot take the name of the patch's output eco__19457_ and join two drivers.
+    named = {}
+
+    def new_net(net, prefix="eco_map_"):
         name = re.sub(r"[^A-Za-z0-9_]", "_", net)
-        name = name if name.startswith("eco_") else f"eco_{name}"
+        name = name if name.startswith("eco_") else f"{prefix}{name}"
         if name in start_nets:
             raise AssignError(f"new net {name} is already a net of {start_netlist}")
+        if named.setdefault(name, net) != net:
+            raise AssignError(f"nets {named[name]} and {net} of the patch would both be named {name}")
         return name
 
     def resolved(net):
         if net in inputs:
-            return new_net(f"tap_{net}")
+            return new_net(net, "eco_tap_")
         if net in driver and driver[net][0] in registers:
             register = driver[net][0]
             return start[assigned[register]]["pins"]["QN"]
