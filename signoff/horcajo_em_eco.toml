@@ -18,11 +18,10 @@ layers = ["M8", "V8", "M9"]
 # selects are rewired (the counter's and the old selects' gates, with the buffers that repair put behind them),
 # which the ECO removes as dead logic. The names are those of the frozen base's database.
 except = [
-    "u_engine.victim_counter*", "u_engine.victim_pointer*",
-    "_35889_", "_35890_", "_35891_", "_35892_", "_39396_", "_39398_", "_39399_", "_39400_",
-    "_39402_", "_39403_", "_39404_", "_39405_", "_39406_", "_39407_", "_39408_", "_39409_",
-    "_39410_", "_39411_", "_39412_", "_39413_", "_39414_", "_39415_", "_39416_", "_39417_",
-    "_39418_", "hold8140", "rebuffer4934", "rebuffer4935", "remap6638", "remap6639",
+    "u_engine.victim_counter*", "u_engine.victim_pointer*", "_35734_", "_35735_", "_35736_", "_35737_", "_35738_",
+    "_39263_", "_39265_", "_39266_", "_39267_", "_39268_", "_39269_", "_39270_", "_39271_", "_39272_", "_39274_",
+    "_39275_", "_39276_", "_39277_", "_39278_", "_39279_", "_39280_", "_39281_", "_39283_", "_39284_",
+    "rebuffer4954", "rebuffer4955", "remap6867", "remap6868",
 ]
 reason = "the ECO replaces the shared victim counter by per-way pointers: its flops and the logic that only they and the old selects used are removed, and the new flops are added sinks of existing clock leaves"
 
