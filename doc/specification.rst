@@ -260,7 +260,7 @@ Clocks, resets and modes
      - 10.0 ns
      - 100 MHz, shift mode only
 
-rst_n and mgmt_rst_n are active low. Each goes through a ``reset_sync`` in its own domain: two flip-flops with an asynchronous clear, then two plain flip-flops. The asynchronous clear stops at the first two flip-flops. Every other register resets synchronously or not at all, because the scan flip-flop of the kit has no asynchronous reset. The two plain flip-flops make the assertion follow the clock as well, so a reset that falls just before an edge cannot reach some synchronously reset registers of a group and miss others at that edge. scan_mode bypasses the reset synchronizers.
+rst_n and mgmt_rst_n are active low. Each goes through a ``reset_sync`` in its own domain: two flip-flops with an asynchronous clear, then two plain flip-flops. The asynchronous clear stops at the first two flip-flops. Every other register resets synchronously or not at all, because the scan flip-flop of the kit has no asynchronous reset. The two plain flip-flops make the assertion follow the clock as well, so a reset that falls just before an edge cannot reach some synchronously reset registers of a group and miss others at that edge. The core's synchronizer also gives the reset from its third flip-flop, one clk edge ahead of the others, which clears the learn port's ready register together with the core reset, so that learn_ready is already 0 at the edge at which the core reset first clears the queue. scan_mode bypasses the reset synchronizers.
 
 Every clock gate opens during reset, so synchronously reset registers see edges. What a reset of each domain alone does is given in the interface document.
 

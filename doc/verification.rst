@@ -351,6 +351,13 @@ Each surviving handshake mutant of the sign-off draw was applied by hand to a co
 
 ``make handshake-rules-fault`` repeats this from the repository with the four changes as patches in ``tests/cases`` (``handshake_*.patch``), each applied to the module and so to every instance of it, and fails unless the check fails on each and reports a missing input as unable to run. In CI the check failed on all four, with 11 of 12 runs passing for the acknowledge and stale-acknowledge faults (test=mgmt_reset failing) and none of the 12 for the late request and early confirmation.
 
+Learn port across core resets
+-----------------------------
+
+``tb/learn_reset_tb.sv`` is a second bench of horcajo_em, written from the interface document like the first, for the rule that the learn port takes no request while the core is in reset (Resets). The locked bench already has the twelve runs that the sign-off command allows, so this test is a file of its own. After power-up the bench offers a learn in every cycle, with a new key and pointer each time one is taken, and makes 48 core resets alone. Each reset falls after one to six learns have been taken since the previous release, at a phase that steps by 1/48 of the clk period, and lasts 2.2 to 4.8 ns. learn_ready must be 0 at the third clk edge after rst_n falls and at every later edge up to the edge after the one at which the core leaves reset, and 1 at the edge after that. The run also fails unless learn_ready was 1 at edge 2 in at least a quarter of the resets, so that the edge at which the queue is cleared is exercised. The bench reads learn_ready just before it raises clk, so it sees the value that each edge samples, on the RTL and on a netlist without delays.
+
+The own check learn_reset (``make learn-reset``) runs it in the four-state simulator on the revision's RTL and on its routed netlist, from unknown state, with the kit's cell models and the revision's SRAM model. It passes only on BENCH PASS with no failing sample in at least 24 resets. It is among every revision's own checks, and CI runs it on the RTL of the base, eco, wide and wide_eco sources (step learn_reset). ``make learn-reset-fault`` runs it on a copy of the RTL with ``tests/cases/learn_ready_late.patch``, whose ready register is cleared by the core reset alone, one edge late. There learn_ready was 1 at edge 3 in all 48 resets, and the check failed. On the mended RTL learn_ready was 1 at edge 2 and 0 at edge 3 in all 48.
+
 Sign-off function checks
 ------------------------
 
@@ -556,4 +563,5 @@ Weaknesses
 - fill_at_first_drop comes from one fill with the bench's own random keys, so it is one sample and not a mean.
 - The base revision's victim choice is not checked, since the interface leaves it free. Only the dropped entry and the table after the drop are checked there.
 - The victim test reads back the buckets of the chains that it makes. The high_fill run compares only the drop count and the first dropped entry with the placement model, not every slot of the full table.
+- The learn_reset bench is not among the bench files of design.json, so the sign-off command's bench, gatesim, coverage and mutants checks do not run it. Its resets all fall during the sweep after the previous reset, with a few requests queued, so a reset with a full queue or while a request is being applied is not covered. It does not check that the learns taken at edges 1 and 2 are discarded, and it keeps the rise of rst_n a tenth of a clk period away from an edge.
 - The S1 race (reset assertion just before an edge) cannot be shown in a zero-delay simulation. It is covered by structure: the sign-off crossings check holds the raw reset to the synchronizers.
