@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 mends the learn port at a core reset in every revision. learn_ready is 0 from the third clk edge after rst_n falls, the edge at which the core reset first clears the queue, so no learn is transferred there and lost (runs/ record 17). The core's reset synchronizer gives the reset from its third flip-flop as well, behind its own scan bypass cell, and the learn port's ready register is cleared by it or by the core reset. learn_ready still comes straight from a register and still rises in the second cycle after the core leaves reset. The mend is in RTL that all seven revisions share, so each was built again by make: the base, lp, fast and wide layouts from synthesis, the eco and lp_eco revisions by the same ECO script on the new base and lp databases, and the wide_eco revision by the same metal-only change on the new wide database. Every ECO script and patch is still used, and the layouts of release 1.5 are rebuilt by make at 49fafe5.
+
+``make signoff THREADS=8 SIGNOFF_CORES=10`` from an empty build folder at commit ce0176e, in a fresh clone beside the project's folder, built the seven revisions in 113 minutes and gave SIGNOFF PASS (--release) for the base, the eco, the lp, the lp_eco, the fast and the wide revision. Each passed the lock comparison and its record check (21 or 22 items against the figures of its run with ``--record``), and every own check passes but the full-load power of the lp revision and of the fast grade, which are open and listed in ``tb/pending``. The wide_eco revision is delivered but not signed off: run without ``--release``, it gave SIGNOFF OPEN with 29 checks passing, the lock and the record check among them, and the listed sign-off equivalence open after 1,065 s on the same 60 registers. Every own check of wide_eco passes, layout_equivalence among them. The seven revisions' final DEF, netlist and SPEF are byte-equal to those of the runs with ``--record`` (runs/ record 17). The revisions are signed off at ce0176e, which holds the release's commits from e7ca96d to ce0176e; the later commits change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The reset synchronizer's early output, from its third flip-flop behind a scan bypass cell of its own, and the learn port's ready register cleared by it or by the core reset
+     - ``rtl/reset_sync.sv``, ``rtl/horcajo_em.sv``, ``rtl/learn_queue.sv``, the specification (Resets)
+   * - A second bench of horcajo_em that offers a learn in every cycle across 48 core resets and samples learn_ready from the third clk edge after rst_n falls; the own check learn_reset on each revision's RTL and routed netlist; a planted fault with the mend reverted; its CI step
+     - ``tb/learn_reset_tb.sv``, ``scripts/learn_reset.py``, ``tests/cases/learn_ready_late.patch``, the Makefile, ``scripts/ci.sh``, the verification notes
+   * - Global routing pads and legalizes the cells at edges left over their adjusted capacity and routes again, which the lp and fast layouts needed
+     - ``flow/global_route.tcl``
+   * - The spare assignment names the mapping's nets apart from the patch's, and stops on a name that two nets would share
+     - ``flow/spare_assign.py``
+   * - The eco and lp_eco frozen tables name the cells that the ECO removes from the new databases
+     - ``signoff/horcajo_em_eco.toml``, ``signoff/horcajo_em_lp_eco.toml``
+   * - The figures of every revision recorded again, the fast grade's full-load power listed as open
+     - ``runs/signoff.csv``, ``tb/pending``, runs/ record 17
+
+What the release does not settle:
+
+- The fast grade's full-load power is 10.78 mW against its bar of 10.75 mW (10.59 mW in release 1.5). The layout made again has 273 more repair buffers, which draw 0.32 mW more, and no measure was tried. It is listed in ``tb/pending``.
+- The lp revision's full-load power is 8.85 mW against 8.75 mW, listed as before.
+- The wide_eco revision's sign-off equivalence leaves the same 60 transform registers undecided on the new layout, and the own check layout_equivalence stands in.
+- The eco revision's worst setup path is now the ECO's own, into a slot select (+62.8 ps), and the wide_eco change's worst is +57.3 ps, against +90.4 ps on the layout of release 1.5. The wide revisions' hold is thinnest at the learn key inputs (+2.0 and +1.2 ps at FF).
+- The learn_reset bench is not among the sign-off command's bench files, so its gatesim, coverage and mutants checks do not run it. Its resets fall during the sweep after the previous reset with a few requests queued, and it does not check that the learns taken at the first two edges are discarded.
+- The items that release 1.5 leaves open are otherwise unchanged.
+
 Release 1.5
 -----------
 

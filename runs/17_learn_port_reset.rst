@@ -1,5 +1,5 @@
 Release 1.6: the learn port's ready register at a core reset, every revision laid out again
-==========================================================================================
+===========================================================================================
 
 learn_ready comes straight from the register ready_q of the learn queue, which the core reset cleared. The reset
 synchronizer raises core_reset after its fourth flip-flop takes the low level, that is after the second clk edge
@@ -145,3 +145,24 @@ What failed or went unchecked
 - While the layouts were built by hand, two make calls for an ECO revision without BASE_BUILD rebuilt the base's
   build folder as the wide layout and lp_eco on the base's database. Both were found from the figures and made
   again from their own starting databases before any sign-off run.
+
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_CORES=10`` from an empty build folder at ce0176e, in a fresh clone beside the
+project's folder, took 113 minutes:
+
+::
+
+    revision base: SIGNOFF PASS horcajo_em, own checks pass
+    revision eco: SIGNOFF PASS horcajo_em-eco, own checks pass
+    revision lp: SIGNOFF PASS horcajo_em-lp, own checks pass, with open items listed in tb/pending
+    revision lp_eco: SIGNOFF PASS horcajo_em-lp-eco, own checks pass
+    revision fast: SIGNOFF PASS horcajo_em_fast, own checks pass, with open items listed in tb/pending
+    revision wide: SIGNOFF PASS horcajo_em_wide, own checks pass
+    revision wide_eco: SIGNOFF OPEN horcajo_em_wide-eco (not signed off), own checks pass
+
+Every revision passed the lock comparison and its record check, and the six were run with ``--release``. The
+final DEF, netlist and SPEF of all seven are byte-equal to those of the runs above, and the own checks printed the
+same lines. wide_eco's equivalence stayed open on the same 60 registers after 1,065 s. A dry run of ``.ci/run`` on
+a fresh clone of ce0176e with an empty HOME and THREADS=4, beside the release run, passed 13 of 13 steps in 759 s.
