@@ -136,7 +136,7 @@ Learn port
 
 A request is transferred at a clk edge where learn_valid and learn_ready are both 1. learn_ready is 0 while any of the following holds, and 1 otherwise:
 
-- the core is in reset, or in the first cycle after it leaves reset;
+- the core is in reset (from the third clk edge after rst_n falls), or in the first cycle after it leaves reset;
 - CONTROL.learn_enable is 0;
 - the queue already holds 16 requests that the engine has not taken;
 - the core writes a software learn or delete into the queue in this cycle.
@@ -158,7 +158,7 @@ Requests are applied one at a time, in the order in which they entered the queue
      - The key is removed (a delete)
      - Nothing changes (a delete miss)
 
-An insert puts the key into the first free slot of its buckets, in way order and then in slot order. If all 4 x WAYS slots are full, the key is written into way 0 and the resident that it displaces is moved to its bucket in the next way, which may displace another, and so on. When the bucket that a displaced resident moves to has free slots, the resident is written into the lowest-numbered of them and the chain ends. A chain moves at most 16 residents. When the bucket that would take the sixteenth displaced resident is full, that resident is dropped: it is no longer in the table and the drop counter advances. It is kept as the last dropped entry by the way and bucket from which the sixteenth move displaced it, with its quotient in that way and its pointer (DROP_PLACE, DROP_SLOT_LO and DROP_SLOT_HI). The key being learned can itself be dropped when a chain displaces it again.
+An insert puts the key into the first free slot of its buckets, in way order and then in slot order. If all 4 x WAYS slots are full, the key is written into way 0 and the resident that it displaces is moved to its bucket in the next way, which may displace another, and so on. When the bucket that a displaced resident moves to has free slots, the resident is written into the lowest-numbered of them and the chain ends. A chain moves at most 16 residents. When the bucket that would take the sixteenth displaced resident is full, that resident is dropped: it is no longer in the table and the drop counter advances. It is kept as the last dropped entry by the way and bucket from which the sixteenth move displaced it, with its quotient in that way and its pointer (DROP_PLACE, DROP_SLOT_LO and DROP_SLOT_HI). At four and six ways the key being learned is never the one dropped. At five ways it is dropped when the sixteenth move displaces it from way 0.
 
 Which resident a step displaces depends on the revision.
 
@@ -273,14 +273,14 @@ Addresses are word addresses on the ring. Bits that are not listed read as 0.
 
 A slot is 64 bits: quotient in [63:12], valid in [11] and pointer in [10:0]. The key of a slot in bucket b of way w is M_w^-1 x (quotient || b), with the way matrices of the specification. DROP_SLOT_LO and DROP_SLOT_HI hold the dropped entry in this format, with the valid bit set.
 
-CONTROL is copied into the core through two-flop synchronizers, so a change takes effect in the core two to three clk cycles after the ring write. Clearing lookup_enable makes every later key miss without reading the table. Clearing learn_enable holds learn_ready at 0. Requests already in the queue are still applied, and software learns and deletes are still taken.
+CONTROL is copied into the core through two-flop synchronizers. A change of lookup_enable applies to keys sampled from edge 3 or 4 on, and learn_ready follows learn_enable from edge 4 or 5 on, with clk edges numbered as in Requests to the core. Clearing lookup_enable makes every later key miss without reading the table. Clearing learn_enable holds learn_ready at 0. Requests already in the queue are still applied, and software learns and deletes are still taken.
 
 STATUS.sweep, STATUS.engine_busy and STATUS.core_reset are the core's live values through synchronizers, so they lag the core by up to three mgmt_clk cycles. engine_busy is 1 while a request, a relocation chain, a read or a sweep is in progress. core_reset is 1 from a core reset until the management side has cleared it, which takes a few mgmt_clk cycles after the core leaves reset. queue_level and drop_seen come from the last snapshot. drop_seen is 1 when an entry has been dropped since the last core reset.
 
 Requests to the core
 --------------------
 
-FLUSH, SNAPSHOT, SW_GO and READ_GO each start one request toward the core. Writing 1 to bit 0 starts a request if the register's busy bit is 0, and clears done and error. A start while busy is 1 is ignored. busy stays 1 until the request completes, and then done or error is set. Each of the four works on its own and may be open at the same time as the others. While SW_GO is busy, writes to SW_KEY_LO, SW_KEY_HI and SW_REQUEST are ignored, and while READ_GO is busy, writes to READ_SELECT are ignored, so the request's data is held for the core.
+FLUSH, SNAPSHOT, SW_GO and READ_GO each start one request toward the core. Writing 1 to bit 0 starts a request if the register's busy bit is 0, and clears done and error. A start while busy is 1 is ignored. busy stays 1 until the request completes, and falls at the edge that sets done or error. Each of the four works on its own and may be open at the same time as the others. While SW_GO is busy, writes to SW_KEY_LO, SW_KEY_HI and SW_REQUEST are ignored, and while READ_GO is busy, writes to READ_SELECT are ignored, so the request's data is held for the core.
 
 .. list-table::
    :header-rows: 1
@@ -290,13 +290,13 @@ FLUSH, SNAPSHOT, SW_GO and READ_GO each start one request toward the core. Writi
    * - FLUSH
      - The table has been cleared. The flush waits until the engine has finished the request in progress, with its chain. It then writes zeros to every slot, one row of every SRAM per clk cycle for 256 cycles. Keys looked up during the sweep miss. Requests still in the queue are applied after the sweep, and the learn port goes on taking requests while the queue has room.
    * - SNAPSHOT
-     - The counters, the queue level, drop_seen and the last dropped entry have been copied, all in one clk cycle, into the registers at 0x02 and 0x08 to 0x12, which keep these values until the next snapshot completes.
+     - The counters, the queue level, drop_seen and the last dropped entry have been copied, all in one clk cycle, into the registers at 0x02 and 0x08 to 0x12. The registers take the new values up to three mgmt_clk cycles before done is set.
    * - SW_GO
-     - The request (SW_KEY, SW_REQUEST) has been written into the queue. It is applied in queue order like a port request, and learn enable does not hold it back.
+     - The request (SW_KEY, SW_REQUEST) has been written into the queue. With the queue full, the request is written into the first entry that frees, ahead of the learn port. It is applied in queue order like a port request, and learn enable does not hold it back.
    * - READ_GO
-     - The slot at READ_SELECT has been read into READ_DATA_LO and READ_DATA_HI. A read of a way below WAYS waits until the engine is idle (no request, chain, pending write or sweep in progress), and is served before the next queued request. A way number of WAYS or more reads as 0. Such a read does not reach the engine and completes without waiting for it, also while a sweep or a chain is in progress.
+     - The slot at READ_SELECT has been read into READ_DATA_LO and READ_DATA_HI. The registers take the new values up to three mgmt_clk cycles before done is set. A read of a way below WAYS waits until the engine is idle (no request, chain, pending write or sweep in progress), and is served before the next queued request. A way number of WAYS or more reads as 0. Such a read does not reach the engine and completes without waiting for it, also while a sweep or a chain is in progress.
 
-The core acts on SNAPSHOT, SW_GO and READ_GO at a fixed number of clk edges after the mgmt_clk edge that takes the write frame of go. These clk edges are numbered 1, 2, 3 and on from that mgmt_clk edge, and a port is at a value at edge n when edge n samples that value. The request level crosses into the core through a two-flop synchronizer, which can take a level one edge later than its earliest, so each action has two edges. The table holds while the core is out of reset, STATUS.core_reset is 0 and the register's previous request has completed, and in both revisions.
+The core acts on FLUSH, SNAPSHOT, SW_GO and READ_GO at a fixed number of clk edges after the mgmt_clk edge that takes the write frame of go. These clk edges are numbered 1, 2, 3 and on from that mgmt_clk edge, and a port is at a value at edge n when edge n samples that value. The request level crosses into the core through a two-flop synchronizer, which can take a level one edge later than its earliest, so each action has two edges. The table holds while the core is out of reset, STATUS.core_reset is 0 and the register's previous request has completed, and in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +304,9 @@ The core acts on SNAPSHOT, SW_GO and READ_GO at a fixed number of clk edges afte
    * - Request
      - Condition
      - Action
+   * - FLUSH
+     - One learn or delete that the learn port takes while the engine is idle with an empty queue
+     - The flush is served after that request if the learn port takes it at edge 3 or before, and ahead of it if at edge 5 or later.
    * - SNAPSHOT
      -
      - The counters are copied at edge 7 or 8. LOOKUPS and HITS of the copy count every result with result_valid at 1 at edge 6 or before, and none at edge 8 or later.
@@ -314,9 +317,9 @@ The core acts on SNAPSHOT, SW_GO and READ_GO at a fixed number of clk edges afte
      - A way below WAYS, and one learn or delete that the learn port takes while the engine is idle with an empty queue
      - The read is served after that request if the learn port takes it at edge 3 or before, and ahead of it if at edge 5 or later.
 
-A request whose go is written by the first frame that the management side takes after it leaves reset is raised toward the core one mgmt_clk cycle later, so its edges are numbered from the next mgmt_clk edge. The management side first waits to see the acknowledge of any request that the reset cut fall (the specification, Request handshake).
+A request whose go is taken at the first mgmt_clk edge after the management side leaves reset is raised toward the core one mgmt_clk cycle later, so its edges are numbered from the next mgmt_clk edge. The management side first waits to see the acknowledge of any request that the reset cut fall (the specification, Request handshake).
 
-A request completes with error, not done, when the core is reset while it is open, or when it is started while STATUS.core_reset is 1. After an error, the request may or may not have taken effect. A SNAPSHOT that ends with error leaves the registers at 0x02 and 0x08 to 0x12 undefined until the next SNAPSHOT completes with done.
+A request completes with error, not done, when it is started while STATUS.core_reset is 1, or when the core is reset while it is open, unless done is set at one of the first four mgmt_clk edges after rst_n falls. That done carries an answer taken before the reset acted. After an error, the request may or may not have taken effect. A SNAPSHOT that ends with error leaves the registers at 0x02 and 0x08 to 0x12 undefined until the next SNAPSHOT completes with done.
 
 Counters
 --------

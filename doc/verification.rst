@@ -14,7 +14,7 @@ Each run is selected by ``+test=NAME`` and ends with BENCH PASS or BENCH FAIL. A
    * - Run
      - Content
    * - workload
-     - learns with 5% empty cycles, a full-rate window of 4,096 cycles with a key in every cycle (FIGURE lookup_mpps), then an idle window with clocks running
+     - learns with 5% empty cycles, a full-rate window of 4,200 cycles with a key in every cycle (FIGURE lookup_mpps), then an idle window with clocks running
    * - update
      - learn, hit, refresh, delete, delete miss, the same key twice in the queue, two keys in one SRAM word
    * - chains
