@@ -4,7 +4,7 @@ Releases
 Release 1.6.1
 -------------
 
-Release 1.6.1 corrects the interface document where it was false for the RTL or left a testbench to guess, and changes no RTL, script or layout, so the revisions stay as signed off in release 1.6 at ce0176e. The SNAPSHOT and READ_GO registers take their new values up to three mgmt_clk cycles before done. A core reset in the first four mgmt_clk edges after rst_n falls can still end an open request with done, with an answer taken before the reset. The key being learned is never the one dropped at four and six ways, and at five ways only when the sixteenth move displaces it from way 0. The edges from which a change of lookup_enable and learn_enable applies are given, busy falls at the edge that sets done or error, and only a go taken at the first mgmt_clk edge after a management reset is raised a cycle later. The table of edges has a FLUSH row, a software request waits for the first free entry ahead of the learn port, and learn_ready is 0 from the third clk edge after rst_n falls. The README and the verification notes give the workload's full-rate window as the 4,200 cycles that the testbench runs. The corrections were not run again in simulation for this release: they state what simulations of the eco, wide and wide_eco RTL showed, and no test or layout changed. The release is commit 9386af4.
+Release 1.6.1 corrects the interface document where it was false for the RTL or left a testbench to guess, and changes no RTL, script or layout, so the revisions stay as signed off in release 1.6 at ce0176e. The SNAPSHOT and READ_GO registers take their new values up to three mgmt_clk cycles before done. A core reset in the first four mgmt_clk edges after rst_n falls can still end an open request with done, with an answer taken before the reset. The key being learned is never the one dropped at four and six ways, and at five ways only when the sixteenth move displaces it from way 0. The edges from which a change of lookup_enable and learn_enable applies are given, busy falls at the edge that sets done or error, and only a go taken at the first mgmt_clk edge after a management reset is raised a cycle later. The table of edges has a FLUSH row, a software request waits for the first free entry ahead of the learn port, and learn_ready is 0 from the third clk edge after rst_n falls. The README and the verification notes give the workload's full-rate window as the 4,200 cycles that the testbench runs. No simulation was run for these corrections in this release, and no test or layout changed. The release is commit 9386af4.
 
 Release 1.6
 -----------
