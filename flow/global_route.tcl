@@ -15,9 +15,9 @@ report_stage global_route_first
 # repair on the global routes, with the same care for the loop as after the tree
 source flow/sram_hold.tcl
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-# On global routes the repair sizes every cell together, most of them on paths that met. The lp revision repairs
-# setup there only if an end misses the margin, and then the failing paths alone.
-if {!$lp} {
+# On global routes the repair sizes every cell together, most of them on paths that met. The lp revision and the
+# fast grade repair setup there only if an end misses the margin, and then the failing paths alone.
+if {!$setup_failing_route} {
     repair_timing -setup -setup_margin $route_setup_margin
 } elseif {[sta::worst_slack_cmd max] * 1e12 < $route_setup_margin} {
     repair_setup_failing $route_setup_margin

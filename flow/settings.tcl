@@ -21,6 +21,13 @@ set chains_by_leaf [expr {$lp || $fast}]
 # The fast grade's full load came out 0.10 mW over its bar with the flavours that the repairs chose, so it swaps
 # low-threshold cells to RVT on the routed layout as the lp revision does.
 set threshold_swap [expr {$lp || $fast}]
+# Setup repair that takes the failing paths alone, a few cells at a time, each change timed: the lp revision uses it
+# on global routes and the fast grade after the tree and on global routes. The full repair sizes every cell
+# together, most of them on paths that met, and in the fast layout it sized 8,284 cells after the tree, 5,168 of
+# them to faster flavours, and 3,594 more on global routes, which the threshold swap on the routed layout took
+# back only in part.
+set setup_failing_tree $fast
+set setup_failing_route [expr {$lp || $fast}]
 # the layout tool's own commands, named by the make include
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)

@@ -47,7 +47,11 @@ source flow/sram_hold.tcl
 set loop [relocation_nets]
 pad_sram_hold $loop $tree_hold_margin $hold_setup_reserve 12
 
-repair_timing -setup -setup_margin $tree_setup_margin
+if {$setup_failing_tree} {
+    repair_setup_failing $tree_setup_margin
+} else {
+    repair_timing -setup -setup_margin $tree_setup_margin
+}
 set loop [relocation_nets]
 hold_loop $loop 1
 free_hold_cells 1
