@@ -83,19 +83,19 @@ horcajo_em_fast,bench_full_start_ns,87638.4
 horcajo_em_fast,bench_idle_end_ns,93414.9
 horcajo_em_fast,bench_idle_start_ns,91495.5
 horcajo_em_fast,bench_lookup_mpps,1094.1
-horcajo_em_fast,cell_area_um2,4764.8
+horcajo_em_fast,cell_area_um2,4701.32
 horcajo_em_fast,core_area_um2,44157.1
 horcajo_em_fast,die_area_um2,46029.9
 horcajo_em_fast,excepted_endpoints,13726
 horcajo_em_fast,exceptions,11
-horcajo_em_fast,hold_slack_ns,0.00476
+horcajo_em_fast,hold_slack_ns,0.006074
 horcajo_em_fast,max_delays_ns,18.9142
 horcajo_em_fast,period_ns,0.9142
-horcajo_em_fast,power_mw,131.677
-horcajo_em_fast,setup_slack_ns,0.028626
+horcajo_em_fast,power_mw,131.587
+horcajo_em_fast,setup_slack_ns,0.029386
 horcajo_em_fast,synth_cells,22613
 horcajo_em_fast,timed_endpoints,32601
-horcajo_em_fast,wire_length_um,590384
+horcajo_em_fast,wire_length_um,589960
 horcajo_em_wide,bench_fill_at_first_drop,92.19
 horcajo_em_wide,bench_full_end_ns,106784
 horcajo_em_wide,bench_full_start_ns,102302
