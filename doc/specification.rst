@@ -732,7 +732,7 @@ The bar is the base's energy for each lookup at the faster clock: 9.21 mW x 1093
 
 The lp trial with high effort, delay cells, chains by leaf and small clock gates, before its threshold swap, gave 9.02 mW at 937.5 MHz, which is 10,523 uW at the fast clock, a saving of 224 uW on the base. The budget above keeps that saving and spends it on the repairs and the SLVT cells that the speed needs, which leaves about 100 uW under the bar. The lp revision's denser placement and its threshold swap to RVT on the routed layout, which costs the loop wherever it is applied, were held back as the measures for a full load over the bar.
 
-The first layout at the base's density met every timing target and took 10.85 mW at full load, with its clock tree 0.22 mW over the budget line. The fast revision therefore places at a density of 0.50, where global routing still ends with no edge over its adjusted capacity (0.55 left four), and swaps low-threshold cells to RVT on the routed layout as the lp revision does, where setup keeps 30 ps. It takes 10.59 mW at full load, with 3.6% SLVT cells and the relocation loop at +33.9 ps at sign-off (runs/ record 14). Power is judged at the typical corner, where leakage is 0.3% of full load, as in every revision. The idle share of the base was 13.2%.
+The first layout at the base's density met every timing target and took 10.85 mW at full load, with its clock tree 0.22 mW over the budget line. The fast revision therefore places at a density of 0.50, where global routing still ends with no edge over its adjusted capacity (0.55 left four), and swaps low-threshold cells to RVT on the routed layout as the lp revision does, where setup keeps 30 ps. Its setup repairs after the tree and on global routes take the failing paths alone, a few cells at a time, since the full repair sized thousands of cells on paths that met, most of them to faster flavours. It takes 10.69 mW at full load, with 3.3% SLVT cells and the relocation loop at +28.7 ps by the flow's extraction (runs/ record 18). Power is judged at the typical corner, where leakage is 0.3% of full load, as in every revision. The idle share of the base was 13.2%.
 
 Targets
 ~~~~~~~

@@ -16,3 +16,4 @@ run,commit,ways,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 15,ee15c24,6,signoff,131.4,0,0.6,0,0,4929,29119,15_wide_revision.rst
 16,44d76ea,6,signoff,90.4,0,0.5,,0,4929,29119,16_wide_eco_revision.rst
 17,b2a228b,6,signoff,96.7,0,5.4,0,0,4779,29529,17_learn_port_reset.rst
+18,015f2b6,6,signoff,29.4,0,6.1,0,0,4701,28028,18_fast_power.rst
