@@ -1,6 +1,28 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 brings the fast grade's full-load power back under its bar with the learn port's mend in place. The fast layout made again for the mend in release 1.6 drew 10.78 mW against the bar of 10.75 mW, where release 1.5's drew 10.59 mW: synthesis of the mended RTL mapped the transform and hash trees otherwise, and the full setup repairs after the tree and on global routes then sized thousands of cells on paths that met, most of them to faster flavours, and removed none of the buffers that placement kept (runs/ record 18). The fast grade now repairs setup on the failing paths alone, a few cells at a time, after the tree, and on global routes only if an end misses the margin, as the lp revision does there. Its layout draws 10.69 mW at full load and 1.24 mW idle, with setup +29.4 ps at SS and hold +6.1 ps at FF at sign-off. The base, eco, lp, lp_eco, wide and wide_eco revisions take the same settings as before, and their layouts are those of release 1.6.
+
+``make signoff THREADS=8 SIGNOFF_CORES=10`` from an empty build folder at commit ad2359b, in a fresh clone beside the project's folder, built the seven revisions in 135 minutes and gave SIGNOFF PASS (--release) for the base, the eco, the lp, the lp_eco, the fast and the wide revision. Each passed the lock comparison and its record check, and every own check passes but the lp revision's full-load power, which stays open and listed in ``tb/pending``; the fast grade's idle_power check, which failed at 8c08aca, passes. The wide_eco revision is delivered but not signed off: run without ``--release``, it gave SIGNOFF OPEN with 29 checks passing, the lock and the record check among them, and the listed sign-off equivalence open after 750 s on the same 60 registers. Every own check of wide_eco passes, layout_equivalence among them. The fast layout's final DEF, netlist and SPEF are byte-equal to those of its run with ``--record`` at 015f2b6, and the other six revisions' to those of a rebuild of 8c08aca by make from an empty build folder on the same machine. The revisions are signed off at ad2359b, which holds the release's commits 015f2b6 and ad2359b; the later commits change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The fast grade's setup repairs after the tree and on global routes take the failing paths alone
+     - ``flow/settings.tcl``, ``flow/tree_repair.tcl``, ``flow/global_route.tcl``, the specification (Fast grade)
+   * - The fast grade's figures recorded again, its full-load row taken out of the pending list, its layout picture made again
+     - ``runs/signoff.csv``, ``tb/pending``, ``runs/fast_layout.png``, runs/ record 18
+
+What the release does not settle:
+
+- The fast grade's full load is 0.06 mW under its bar. Its repair buffers, most of them kept by timing-driven placement, still draw 0.30 mW more than in release 1.5's layout; a trial that kept none of placement's buffers did not route.
+- The items that release 1.6 leaves open are otherwise unchanged: the lp revision's full-load power, the wide_eco revision's sign-off equivalence, the eco and wide_eco changes' setup (+62.8 and +57.3 ps), the wide revisions' hold at the learn key inputs, and the learn_reset bench outside the sign-off command's bench files.
+
 Release 1.6.1
 -------------
 

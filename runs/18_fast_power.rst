@@ -159,3 +159,27 @@ What failed or went unchecked
   difference from release 1.5's layout, and the one trial that removed them did not route.
 - The fast grade's setup and loop slack stay at about 30 ps, where the threshold swap leaves every path that it
   touches.
+
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_CORES=10`` from an empty build folder at ad2359b, in a fresh clone beside the
+project's folder, took 135 minutes:
+
+::
+
+    revision base: SIGNOFF PASS horcajo_em, own checks pass
+    revision eco: SIGNOFF PASS horcajo_em-eco, own checks pass
+    revision lp: SIGNOFF PASS horcajo_em-lp, own checks pass, with open items listed in tb/pending
+    revision lp_eco: SIGNOFF PASS horcajo_em-lp-eco, own checks pass
+    revision fast: SIGNOFF PASS horcajo_em_fast, own checks pass
+    revision wide: SIGNOFF PASS horcajo_em_wide, own checks pass
+    revision wide_eco: SIGNOFF OPEN horcajo_em_wide-eco (not signed off), own checks pass
+
+Every revision passed the lock comparison and its record check (21 or 22 items), and the six were run with
+``--release``. The fast grade's idle_power check passed at 10.69 mW. The fast layout's final DEF, netlist and SPEF
+are byte-equal to those of the run above, and the other six revisions' to those of a rebuild of 8c08aca (release
+1.6.1) by make from an empty build folder on this machine; the builds of release 1.6's own run were not kept.
+wide_eco's equivalence, the listed 'tool:' row, was run again and stayed open on the same 60 registers after
+750 s. A dry run of ``.ci/run`` on a fresh clone of ad2359b with an empty HOME and THREADS=4, beside the release
+run, passed 13 of 13 steps in 961 s.
