@@ -356,7 +356,7 @@ rst_n and mgmt_rst_n are asserted asynchronously and released through a reset sy
 A core reset alone, at any time, does the following.
 
 - Keys sampled from the third clk edge after rst_n falls up to the edge at which the core leaves reset are ignored and give no result. Keys in the pipeline when the reset acts give no result.
-- learn_ready is 0. The queue, the request in progress, the entry in flight and the counters are cleared.
+- learn_ready is 0. The queue, the request in progress, the entry in flight, the counters, drop_seen and the last dropped entry are cleared. A SNAPSHOT that completes with done after the core leaves reset and before the next drop therefore gives 0 in DROPS, STATUS.drop_seen, DROP_SLOT_LO, DROP_SLOT_HI and DROP_PLACE.
 - When the core leaves reset, the table is cleared by a sweep of 256 cycles, during which keys get a miss. The first key presented in the cycle after the core leaves reset gets a result. The first learn is taken in the first cycle with learn_ready at 1, which is the second cycle after the core leaves reset, and is applied after the sweep.
 - Every request open on the management side completes with error, and STATUS.core_reset is set until the management side has cleared it.
 
@@ -364,6 +364,7 @@ A management reset alone, at any time, does the following.
 
 - ring_out_valid is 0 and frames arriving on ring_in are dropped while the management side is in reset. The first frame that arrives in the cycle after the management side leaves reset is performed or passed on as usual.
 - Every register returns to its reset value, so lookup and learn enables become 1.
+- The core keeps its counters, drop_seen and the last dropped entry. The registers at 0x08 to 0x12 and STATUS.queue_level and STATUS.drop_seen read 0 until the next SNAPSHOT completes with done, which copies the values kept in the core.
 - Traffic on the key, result and learn ports goes on. A request that the core has already taken still takes effect once, with the data that the core copied, and is then dropped by the core without an answer. A request started after the management side leaves reset is answered as usual, even if it was started while the core was still finishing the dropped one.
 
 No port takes a transfer while the logic behind it is in reset: key_valid and learn_valid are ignored while the core is in reset, and ring frames are dropped while the management side is.

@@ -213,7 +213,7 @@ The ring node registers each frame once. The register map and the request outcom
 - Control bits (lookup enable, learn enable) cross through two-flop synchronizers (``sync_bit``).
 - Flush, snapshot, software learn and read window each use a request and acknowledge pair of levels. The management side raises the request only while its synchronized acknowledge is low, and holds the request's data stable while the request is up. The core copies the data into its own register in the cycle that the synchronized request is first seen high and works only from the copy.
 - If the synchronized request falls while the core is working on it, which happens after a management reset, the core finishes the work without acknowledging it, and only then looks at the request level again. The core's acknowledge therefore always answers the request that it copied.
-- Counters count in the core. A snapshot copies them, with the queue level, drop_seen and the last dropped entry, into one holding register in a single cycle. The holding register and the read data cross as qualified buses, copied by the management side when its synchronized acknowledge rises.
+- Counters count in the core. A core reset clears the counters, drop_seen and the last dropped entry, and a management reset leaves them as they are. A snapshot copies them, with the queue level, drop_seen and the last dropped entry, into one holding register in a single cycle. The holding register and the read data cross as qualified buses, copied by the management side when its synchronized acknowledge rises.
 - A core reset sets a flag that the core holds until the management side has seen it and answered with reset_clear. While the flag is set, the core starts no request. The management side completes every open request with error when it sees the flag, and sets done only if the synchronized flag is still clear three mgmt_clk cycles after it copied an answer. A core reset that could have torn an answer is therefore reported as an error, however short it is.
 
 Request handshake
