@@ -650,6 +650,8 @@ ROUTE_CHANGES = $(call own_check,$(OWN_CHECKS),route_changes.py) $(BASE_BUILD)/f
                 $(BUILD)/spare_changes.txt
 # the learn port across core resets, on the revision's RTL and on its routed netlist
 LEARN_RESET = $(call own_check,$(OWN_CHECKS),learn_reset.py)
+# the counters, drop_seen and the last dropped entry across core and management resets, on the RTL and routed netlist
+SNAPSHOT_RESET = $(call own_check,$(OWN_CHECKS),snapshot_reset.py)
 SPARE_CHANGES = $(if $(filter wide_eco,$(REVISION)),$(BUILD)/spare_changes.txt)
 SPARES = SPARE_REPORT="$(SPARE_REPORT)" $(call own_check,$(OWN_CHECKS),spares.py) $(BUILD)/final.odb $(BUILD)/scan_chains.txt \
          $(SPARE_CHANGES)
@@ -727,6 +729,33 @@ learn-reset-fault:
 	    cat $(FAULTS)/learn_reset_missing.log; echo "learn_reset did not fail on missing sources"; exit 1; fi
 	@echo "learn-reset-fault: the check failed on the late ready register and on missing sources"
 
+.PHONY: snapshot-reset snapshot-reset-rtl snapshot-reset-fault
+snapshot-reset: finish
+	@$(SNAPSHOT_RESET) $(BUILD)/final.v
+
+# RTL only, from the sources that make eco-source, wide-source or wide-eco-source leave for the patched revisions
+snapshot-reset-rtl:
+	@$(SNAPSHOT_RESET)
+
+# The check must fail on a copy of the RTL whose core reset sets the last dropped entry to all ones, and must fail,
+# not pass, on missing sources.
+SNAPSHOT_RESET_FAULT := $(FAULTS)/drop_entry_reset_ones
+snapshot_reset_on = BUILD_DIR=$(BUILD) CHECK_DIR=$(FAULTS) RTL_FILES="$(1)" THREADS=$(THREADS) \
+                    FOUR_STATE_SIM="$(FOUR_STATE_SIM)" python3 scripts/snapshot_reset.py
+snapshot-reset-fault:
+	@$(MAKE) --no-print-directory eco-source ECO_PATCHES=tests/cases/drop_entry_reset_ones.patch \
+	    ECO_SOURCE=$(SNAPSHOT_RESET_FAULT)
+	@files=$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	    $(SNAPSHOT_RESET_FAULT)/design.json); \
+	$(call snapshot_reset_on,$$files) > $(FAULTS)/snapshot_reset.log 2>&1; status=$$?; cat $(FAULTS)/snapshot_reset.log; \
+	if [ $$status -eq 0 ] || ! grep -q "^CHECK snapshot_reset FAIL" $(FAULTS)/snapshot_reset.log || \
+	    grep -q "^CHECK snapshot_reset FAIL cannot run" $(FAULTS)/snapshot_reset.log; then \
+	    echo "snapshot_reset missed its planted fault"; exit 1; fi
+	@if $(call snapshot_reset_on,$(FAULTS)/missing.sv) > $(FAULTS)/snapshot_reset_missing.log 2>&1 || \
+	    ! grep -q "^CHECK snapshot_reset FAIL cannot run" $(FAULTS)/snapshot_reset_missing.log; then \
+	    cat $(FAULTS)/snapshot_reset_missing.log; echo "snapshot_reset did not fail on missing sources"; exit 1; fi
+	@echo "snapshot-reset-fault: the check failed on the last dropped entry reset to ones and on missing sources"
+
 # A check that fails only by bars that tb/pending lists for this revision is open, not failed. Its rows are keyed
 # by the revision's name (lp:idle_power:full_load), since the sign-off command takes a row keyed by its own
 # configuration's name for one of its checks.
@@ -746,6 +775,7 @@ own-checks: views
 	$(call barred_check,$(HOLD_BUFFERS),hold_buffers) \
 	$(HANDSHAKE_RULES) || status=1; \
 	$(LEARN_RESET) $(BUILD)/final.v || status=1; \
+	$(SNAPSHOT_RESET) $(BUILD)/final.v || status=1; \
 	$(if $(filter eco lp lp_eco fast wide_eco,$(REVISION)),$(GRID_FROZEN) || status=1;) \
 	$(if $(filter $(ECO_REVISIONS),$(REVISION)),$(FROZEN_EXCEPT) || status=1;) \
 	$(if $(filter lp lp_eco fast wide wide_eco,$(REVISION)),$(VIEW_DROPIN) || status=1;) \
@@ -862,6 +892,7 @@ check-faults: views
 	    $(BUILD)/views/$(DESIGN).spef,idle_power.py))
 	@$(MAKE) --no-print-directory hold-buffers-fault
 	@$(MAKE) --no-print-directory learn-reset-fault
+	@$(MAKE) --no-print-directory snapshot-reset-fault
 	$(if $(filter wide wide_eco,$(REVISION)),@$(MAKE) --no-print-directory spares-fault)
 	$(if $(filter wide_eco,$(REVISION)),@$(MAKE) --no-print-directory grid-frozen-fault route-changes-fault mask-list-fault \
 	    layout-equivalence-fault)

@@ -358,6 +358,42 @@ Learn port across core resets
 
 The own check learn_reset (``make learn-reset``) runs it in the four-state simulator on the revision's RTL and on its routed netlist, from unknown state, with the kit's cell models and the revision's SRAM model. It passes only on BENCH PASS with no failing sample in at least 24 resets. It is among every revision's own checks, and CI runs it on the RTL of the base, eco, wide and wide_eco sources (step learn_reset). ``make learn-reset-fault`` runs it on a copy of the RTL with ``tests/cases/learn_ready_late.patch``, whose ready register is cleared by the core reset alone, one edge late. There learn_ready was 1 at edge 3 in all 48 resets, and the check failed. On the mended RTL learn_ready was 1 at edge 2 and 0 at edge 3 in all 48.
 
+Counters and the last dropped entry across resets
+-------------------------------------------------
+
+``tb/snapshot_reset_tb.sv`` is a third bench of horcajo_em, written from the interface document, for what a SNAPSHOT gives after each reset (Resets). A core reset clears the counters, drop_seen and the last dropped entry, so a snapshot taken after the core leaves reset and before the next drop must read 0 in every bit of the counters, STATUS.queue_level, STATUS.drop_seen, DROP_SLOT_LO, DROP_SLOT_HI and DROP_PLACE. A management reset leaves them in the core. The registers at 0x08 to 0x12 must then read 0 until the next snapshot, which must give again the values from before the reset. The locked bench reads the drop registers only after a drop, so it cannot tell what a core reset leaves in them.
+
+After power-up the bench reads ID for WAYS, takes a snapshot and checks the cleared fields. It then runs seven rounds, each of which learns the 4 x WAYS + 1 keys of the crafted cluster (``tests/cases/clusters_waysN.hex``), whose last learn moves 16 residents and drops one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - Learns
+     - Checked
+   * - 1, 3, 5, 7
+     - The whole cluster, back to back or with the last key after the engine has gone idle
+     - DROPS 1, MOVES 16, LEARNS 4 x WAYS + 1 and the other counters 0; drop_seen 1; the valid bit of DROP_SLOT_LO; DROP_PLACE's way 15 modulo WAYS and the cluster's bucket in that way; a pointer of that round's keys, not the last key's at four and six ways; then a management reset, the registers at 0 and the same values from the next snapshot; then a core reset
+   * - 2, 4, 6
+     - The cluster but its last key, then the last key
+     - LEARNS 4 x WAYS with every other field 0 before the last key; rst_n falls 6, 17 or 28 clk cycles after the last key is taken, while its chain moves
+   * - Every round
+     - 
+     - After the core reset, STATUS.core_reset back to 0, a snapshot that ends with done, and every cleared field 0, as after power-up
+
+Each core reset falls at another phase of clk and lasts 4.2 to 6.9 clk periods, with its rise kept a tenth of a period away from an edge. Every input is driven from time 0, and an unknown bit in a checked field is a failure. The bench prints a failing read as a FAIL line, then its figures and BENCH PASS or BENCH FAIL.
+
+The own check snapshot_reset (``make snapshot-reset``) runs it in the four-state simulator on the revision's RTL and on its routed netlist, from unknown state, with the kit's cell models and the revision's SRAM model. It passes only on BENCH PASS with no failing read, in a run with at least four core resets, one management reset and two drops. It is among every revision's own checks, and CI runs it on the RTL of the base, eco, wide and wide_eco sources (step snapshot_reset). On each of these RTL sources, and on the routed netlists of the seven revisions as make builds them at commit 98c62fd, the run took 37 snapshots with 7 core resets, 4 management resets and 4 drops, and found no failing read.
+
+``make snapshot-reset-fault`` runs the check on a copy of the RTL with ``tests/cases/drop_entry_reset_ones.patch``, in which the core reset sets the last dropped entry to all ones in place of zeros. On a copy of the sources with that patch, written by ``make eco-source`` and judged with a configuration from ``tests/cases/negative_run.py config``, ``signoff run --only design,bench -j 4`` passed all 16 bench items of the locked bench at commit 86a40e5, so no bench before this one sees the fault. The check failed on it with 39 failing reads, the first being the snapshot after power-up:
+
+.. code-block:: text
+
+   FAIL power-up DROP_SLOT_LO (0x10 mask 0xffffffff): got 0xffffffff, expected 0x00000000
+   CHECK snapshot_reset FAIL rtl 39 failures in 37 snapshots, 7 core resets, 4 management resets, 4 drops
+
+The same target shows that the check fails as unable to run when its sources are missing.
+
 Sign-off function checks
 ------------------------
 
@@ -564,4 +600,5 @@ Weaknesses
 - The base revision's victim choice is not checked, since the interface leaves it free. Only the dropped entry and the table after the drop are checked there.
 - The victim test reads back the buckets of the chains that it makes. The high_fill run compares only the drop count and the first dropped entry with the placement model, not every slot of the full table.
 - The learn_reset bench is not among the bench files of design.json, so the sign-off command's bench, gatesim, coverage and mutants checks do not run it. Its resets all fall during the sweep after the previous reset, with a few requests queued, so a reset with a full queue or while a request is being applied is not covered. It does not check that the learns taken at edges 1 and 2 are discarded, and it keeps the rise of rst_n a tenth of a clk period away from an edge.
+- The snapshot_reset bench is not among the bench files of design.json either, so the sign-off command's mutants check does not count it, and the drop register fault that it catches is not in that check's draw. It drives no key, so LOOKUPS and HITS are only seen at 0. It rebuilds no dropped key from the way matrices, and checks the dropped quotient only against the same key's drop in an earlier round. No request is open when a reset falls, and no ring access falls in the first cycle after a reset. That the core resets of rounds 2, 4 and 6 fall while the chain still moves rests on a timing measured once on the base RTL with a probe outside the repository (about 5, 12 and all 16 moves done 15, 29 and 45 clk cycles after the last learn is taken), and no run fails if a change of the engine's timing moves them out of the chain.
 - The S1 race (reset assertion just before an edge) cannot be shown in a zero-delay simulation. It is covered by structure: the sign-off crossings check holds the raw reset to the synchronizers.

@@ -63,11 +63,21 @@ learn_reset() {
     make learn-reset-fault THREADS=$THREADS
 }
 
+# the counters and the last dropped entry across resets on the RTL of each source set, and its check on a wrong reset
+snapshot_reset() {
+    make eco-source && make wide-source && make wide-eco-source || return 1
+    for revision in base eco wide wide_eco; do
+        make snapshot-reset-rtl REVISION=$revision BUILD=build/ci/snapshot_reset_$revision THREADS=$THREADS || return 1
+    done
+    make snapshot-reset-fault THREADS=$THREADS
+}
+
 step signoff_function signoff_step build/ci/signoff_function.out --only lock,design,bench,mutants,coverage --out build/signoff_ci -j $THREADS
 step signoff_eco_bench eco_bench
 step signoff_wide_bench wide_bench
 step signoff_wide_eco_bench wide_eco_bench
 step learn_reset learn_reset
+step snapshot_reset snapshot_reset
 step handshake_rules make handshake-rules handshake-rules-fault pending-check-fault THREADS=$THREADS
 step flow make ci-flow THREADS=$THREADS
 step floorplan_fault make check-floorplan-fault THREADS=$THREADS
