@@ -1,6 +1,28 @@
 Releases
 ========
 
+Release 1.7.1
+-------------
+
+Release 1.7.1 adds a test for the value that a core reset leaves in the last dropped entry. A copy of the RTL whose core reset sets that entry to all ones, in place of zeros, passed every bench run of the locked bench, because that bench reads the drop registers only after a drop. The interface document now states that a core reset clears drop_seen and the last dropped entry with the counters, so a snapshot before the next drop reads 0 in DROPS, STATUS.drop_seen, DROP_SLOT_LO, DROP_SLOT_HI and DROP_PLACE, and that a management reset leaves them in the core. ``tb/snapshot_reset_tb.sv``, a bench of its own beside the locked one, checks every bit of these fields after power-up and after seven core resets, three of them during a chain, and checks that four management resets keep a drop. The own check snapshot_reset runs it on each revision's RTL and routed netlist, CI runs it on the RTL of the base, eco, wide and wide_eco sources, and ``make snapshot-reset-fault`` shows it failing on that copy (verification notes, Counters and the last dropped entry across resets). No RTL, constraint, flow script or layout changed.
+
+``make signoff THREADS=8 SIGNOFF_CORES=10`` from an empty build folder at commit 4795a14, in a fresh clone beside the project's folder, built the seven revisions in 233 minutes, with a CI dry run beside it for the first 27, and gave SIGNOFF PASS (--release) for the base, the eco, the lp, the lp_eco, the fast and the wide revision. Each passed the lock comparison and its record check (21 or 22 items), and every own check passes, snapshot_reset among them on each revision's RTL and routed netlist with no failing read, but the lp revision's full-load power, which stays open and listed in ``tb/pending``. The wide_eco revision is delivered but not signed off: run without ``--release``, it gave SIGNOFF OPEN with 29 checks passing, the lock and the record check among them, and the listed sign-off equivalence open after 1,265 s on the same 60 registers. Every own check of wide_eco passes. The seven revisions' final DEF, netlist and SPEF are byte-equal to those that make built at 98c62fd, release 1.7's layout, on the same machine. The revisions are signed off at 4795a14, which holds the release's commits 86a40e5, 84f809c and 4795a14; the later commits change documents only. A CI dry run of ``.ci/run`` at 4795a14 with an empty HOME and THREADS=4, beside the release run, passed 14 of 14 steps in 1,617 s, snapshot_reset among them in 8 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+   * - The core reset's clear of drop_seen and the last dropped entry, and the management reset's keeping of them, stated
+     - the interface document (Resets), the specification (Management ring and registers)
+   * - A third bench of horcajo_em for the snapshot's fields across core and management resets; the own check snapshot_reset on each revision's RTL and routed netlist; a planted fault with the last dropped entry reset to ones; its CI step
+     - ``tb/snapshot_reset_tb.sv``, ``scripts/snapshot_reset.py``, ``tests/cases/drop_entry_reset_ones.patch``, the Makefile, ``scripts/ci.sh``, the verification notes, ``tools/README.rst``
+
+What the release does not settle:
+
+- The snapshot_reset bench is not among the sign-off command's bench files, so that command's mutants check neither runs it nor draws this fault. It drives no key, rebuilds no dropped key from the way matrices, and has no request open when a reset falls. That three of its core resets fall during a chain rests on a timing measured once on the base RTL.
+- The items that release 1.7 leaves open are unchanged.
+
 Release 1.7
 -----------
 
